@@ -211,8 +211,9 @@ check-scan-enable: $(ROUTED_STAGE)
 	  SCAN_ENABLE_ODB=$(ROUTED) SCAN_ENABLE_SDC=$(CURDIR)/constraints/fac_slice.sdc \
 	  SCAN_ENABLE_SPEF_SLOW=$(SCAN_ENABLE_SPEF_SLOW) SCAN_ENABLE_SPEF_FAST=$(SCAN_ENABLE_SPEF_FAST)
 
-# Show the scan_enable check failing on a slow net, on a late window and on a
-# slow group 3 launch into group 1 in the shift to capture transition
+# Show the scan_enable check failing on a slow net, on a late window, on a
+# slow group 3 launch into group 1 in the shift to capture transition and on
+# a clock gate whose test enable is low in shift
 check-scan-enable-selftest: cts
 	@mkdir -p $(SELFTEST)
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan_enable.tcl RUN_LOG_NAME_STEM=selftest_scan_enable_net \
@@ -227,9 +228,13 @@ check-scan-enable-selftest: cts
 	  SCAN_ENABLE_ODB=$(RESULTS)/4_cts.odb SCAN_ENABLE_SDC=$(CURDIR)/constraints/fac_slice.sdc \
 	  SCAN_ENABLE_CASE=$(CURDIR)/tests/cases/scan_enable_slow_transition.tcl > $(SELFTEST)/scan_enable_transition.log 2>&1
 	test $$(grep -c '^FAIL  setup_g3_g1 ' $(SELFTEST)/scan_enable_transition.log) -eq 2
-	@grep -h '^FAIL  setup_latch1\|^FAIL  setup_g3_g1 ' $(SELFTEST)/scan_enable_net.log $(SELFTEST)/scan_enable_window.log \
-	  $(SELFTEST)/scan_enable_transition.log
-	@echo "check-scan-enable-selftest: the check failed on the slow net, the late window and the slow group 3 launch, as it must"
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan_enable.tcl RUN_LOG_NAME_STEM=selftest_scan_enable_gate \
+	  SCAN_ENABLE_ODB=$(RESULTS)/4_cts.odb SCAN_ENABLE_SDC=$(CURDIR)/constraints/fac_slice.sdc \
+	  SCAN_ENABLE_CASE=$(CURDIR)/tests/cases/clock_gate_test_enable_low.tcl > $(SELFTEST)/scan_enable_gate.log 2>&1
+	test $$(grep -c '^FAIL  gates_in_shift ' $(SELFTEST)/scan_enable_gate.log) -eq 2
+	@grep -h '^FAIL  setup_latch1\|^FAIL  setup_g3_g1 \|^FAIL  gates_in_shift ' $(SELFTEST)/scan_enable_net.log \
+	  $(SELFTEST)/scan_enable_window.log $(SELFTEST)/scan_enable_transition.log $(SELFTEST)/scan_enable_gate.log
+	@echo "check-scan-enable-selftest: the check failed on the slow net, the late window, the slow group 3 launch and the gate with its test enable low, as it must"
 
 # Shift of the final netlist with delays at both corners, through every chain
 shift-sim: $(ROUTED_STAGE)

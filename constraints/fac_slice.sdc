@@ -248,6 +248,20 @@ if { $mode in {func bist shift capture} } {
   set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == $unused_pin"]
 }
 
+# Clock gate enables in shift
+# The kit's clock gate latches GATE or SCE (an OR ahead of its latch in the
+# cell's model). The logic gates take test_mode on SCE, which is 1 in shift,
+# so they pass every edge and GATE is not captured. The memory port gates
+# take 0 on SCE and are closed in the scan modes, with GATE held at 0. The
+# Liberty times GATE whatever SCE holds, and the paths into GATE between the
+# staggered groups showed setup and hold misses of up to the step D (run
+# r15). scripts/check_scan_enable.tcl fails unless every gate has SCE at 1
+# or GATE at 0 in this mode.
+if { $mode == "shift" } {
+  set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
+  set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]
+}
+
 # Reset
 # rst_n is asynchronous. It is bounded to one core clock period from the pin
 # and has no hold check, because its release is taken through reset_sync in

@@ -191,6 +191,28 @@ if { [catch {
   stop $message
 }
 
+# Find the clock gates that would stop an edge in shift
+# The constraints cut every clock gate's GATE in shift. That holds only for a
+# gate whose SCE is 1 there, or whose GATE is held at 0.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
+if { [llength $clock_gates] == 0 } {
+  stop "no clock gate"
+}
+set gates_open 0
+set gates_closed 0
+set gates_free {}
+foreach gate $clock_gates {
+  set test_enable [sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "lib_pin_name == SCE"]]
+  set enable [sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]]
+  if { $test_enable == "1" } {
+    incr gates_open
+  } elseif { $enable == "0" } {
+    incr gates_closed
+  } else {
+    lappend gates_free "[get_full_name $gate] (SCE $test_enable, GATE $enable)"
+  }
+}
+
 # Free scan_enable and the two bypass selects, which the constraints hold by
 # case analysis. With free selects groups 1 and 3 take their undelayed edge
 # as the earliest and their delayed edge as the latest arrival.
@@ -388,6 +410,12 @@ proc report { verdict name value {target ""} } {
     incr failures
     puts [format "FAIL  %-18s %s   (target: %s)" $name $value $target]
   }
+}
+
+report [expr { $gates_free == {} }] gates_in_shift [format "%d open on SCE, %d closed on GATE, %d free of %d" \
+  $gates_open $gates_closed [llength $gates_free] [llength $clock_gates]] "none free"
+foreach name [lrange $gates_free 0 4] {
+  puts "      free: $name"
 }
 
 foreach check {setup hold} {
