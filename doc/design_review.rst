@@ -163,3 +163,18 @@ Second round
        transferred, so one last-record marker is enough.
      - ``test=sweeps``: two sweeps on one edge with ``rec_ready`` low, and a
        second SWEEP held while the first stalls.
+   * - 13
+     - The last shift edge of groups 1 and 3 comes D after the undelayed
+       one, and the capture edge of groups 0 and 1 follows it by 12.5 ns
+       less D (about 6 ns at the slow corner). The functional paths from
+       group 3 into groups 0 and 1 take up to a whole core clock period, so
+       the first capture missed setup by 6.6 ns at the slow corner (``make
+       check-scan-enable`` on run r15). No stagger step that keeps the 2 ns
+       separation at the fast corner leaves enough time.
+     - medium
+     - The tester holds ``scan_clk`` low for one whole period after the last
+       shift cycle, so the capture edges come 37.5 ns less D after the last
+       shift edge of group 3. Shift and capture keep their 40 MHz clock.
+     - ``make check-scan-enable`` times the transition with the capture edges
+       one period late. ``make shift-sim`` keeps ``scan_clk`` low for a
+       period ahead of each capture cycle.

@@ -477,6 +477,14 @@ reach every group 0 register and both select latches before the next rising
 edge. A later change can meet the closing edge of a select latch and cut a
 group clock pulse, and an earlier one can reach group 3 before its own edge.
 
+Between the last shift cycle and the capture cycle, ``scan_clk`` must stay
+low for one whole period (25 ns), so the capture edge comes 50 ns after the
+last rising shift edge. The last shift edge of groups 1 and 3 is delayed by
+the stagger step, and the functional paths from group 3 into groups 0 and 1
+need more than the 12.5 ns less D that a capture edge in the next period
+would leave. ``scan_enable`` falls in its window as above, which then ends
+1 ns before the capture edge. From capture back to shift no pause is needed.
+
 Where requests meet
 -------------------
 

@@ -350,7 +350,11 @@ on the falling edge delayed by D. The edges are therefore at 0, D, 12.5 and
 at the fast corner and 12.5 ns minus D is at least 2.0 ns at the slow corner,
 so neighbouring edges are at least 2 ns apart at every corner. In capture, D
 is bypassed and the polarity stays, so paths between the rising and falling
-groups are half-cycle paths of 12.5 ns. The bypass select of groups 1 and 3 is
+groups are half-cycle paths of 12.5 ns. The tester holds ``scan_clk`` low for
+one period after the last shift cycle. The last shift edge of group 3 comes D
+late, and a capture edge of groups 0 and 1 in the next period would leave the
+functional paths from group 3 only 12.5 ns less D (about 6 ns at the slow
+corner, against up to a whole core clock period of logic). The bypass select of groups 1 and 3 is
 held by a latch that is transparent only while both inputs of its mux are low,
 so that no change of ``scan_enable`` can cut or add a pulse. ``scan_enable``
 changes only from 22.0 ns after the rising edge of ``scan_clk`` until 1 ns

@@ -476,9 +476,9 @@ if { $setup_worst != "" && $hold_worst != "" } {
 
 # Shift to capture transition
 # In the last shift cycle groups 1 and 3 launch on their delayed edges, and
-# in the capture cycle that follows every group captures on its undelayed
-# edge. Neither sign-off mode times this, because shift cuts the D inputs and
-# capture has no delay. The launch side uses the shift mode group clocks, and
+# in the capture cycle, after a period with scan_clk held low, every group
+# captures on its undelayed edge. Neither sign-off mode times this, because
+# shift cuts the D inputs and capture has no delay. The launch side uses the shift mode group clocks, and
 # groups 1 and 3 capture on clocks of their own at the group roots that carry
 # the undelayed source latency.
 puts "Timing the shift to capture transition"
@@ -594,6 +594,11 @@ if { [catch {
   set_false_path -from [get_clocks {scan_g1_capture scan_g3_capture}]
   set_false_path -to [get_clocks {scan_g1 scan_g3}]
   unset_path_exceptions -to $data_pins
+
+  # Take the capture edges one period late, since the tester keeps scan_clk
+  # low for a whole period after the last shift cycle
+  set_multicycle_path -setup 2 -from [get_clocks {scan_g1 scan_g3}] -to $data_pins
+  set_multicycle_path -hold 1 -from [get_clocks {scan_g1 scan_g3}] -to $data_pins
 } message] } {
   stop $message
 }
@@ -649,9 +654,9 @@ foreach check {setup hold} {
       if { $check == "hold" } {
         append text ")"
       } elseif { ($launch == 3 && $capture in {0 1}) || ($launch == 1 && $capture in {2 3}) } {
-        append text ", 12.5 ns less D)"
+        append text ", 37.5 ns less D)"
       } else {
-        append text ", 25 ns less D)"
+        append text ", 50 ns less D)"
       }
       if { $launch == 1 && $capture in {2 3} } {
         puts [format "INFO  %-18s %s, not judged" ${check}_g${launch}_g${capture} $text]

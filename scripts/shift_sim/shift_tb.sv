@@ -441,6 +441,19 @@ module shift_tb;
       #(moment - $realtime);
   endtask
 
+  // Start of a cycle. scan_clk stays low for one whole period ahead of each
+  // capture cycle, as the tester keeps it, so the capture edges come 37.5 ns
+  // after the last falling shift edge.
+  function real cycle_start(input integer number);
+    integer variant;
+    begin
+      cycle_start = START + number * PERIOD;
+      for (variant = 0; variant < VARIANTS; variant = variant + 1)
+        if (capture_at[variant] <= number)
+          cycle_start = cycle_start + PERIOD;
+    end
+  endfunction
+
   function is_capture(input integer number);
     integer variant;
     begin
@@ -529,7 +542,7 @@ module shift_tb;
              total, load_end, capture_at[0], capture_at[1], capture_at[2], VARIANTS);
 
     for (number = 0; number <= total; number = number + 1) begin
-      base = START + number * PERIOD;
+      base = cycle_start(number);
 
       // close the previous cycle
       wait_until(base - 0.01);
@@ -646,14 +659,14 @@ module shift_tb;
         1: moment = (ENABLE_OPEN + ENABLE_CLOSE) / 2.0;
         default: moment = ENABLE_CLOSE;
       endcase
-      wait_until(START + cycle * PERIOD + moment);
+      wait_until(cycle_start(cycle) + moment);
       if (rises[3] < group_size[3])
         fail(13, $sformatf("%0d of %0d group 3 registers have their edge when scan_enable changes", rises[3],
                            group_size[3]));
       scan_enable = value;
       enable_time = $realtime;
       $display("ENABLE %s %0d %.3f %.3f", point == 0 ? "open" : point == 1 ? "midway" : "close", cycle,
-               $realtime - (START + cycle * PERIOD), $realtime - last_rise[3]);
+               $realtime - cycle_start(cycle), $realtime - last_rise[3]);
     end
   endtask
 

@@ -1,8 +1,8 @@
 # Slow group 3 launch
 
-# Put forty delay cells after the output of one group 3 register whose data
-# reaches the D pin of a group 1 register. This adds about 10 ns at the fast
-# corner and 25 ns at the slow one, against 12.5 ns less D. The scan_enable
+# Put 160 delay cells after the output of one group 3 register whose data
+# reaches the D pin of a group 1 register. This adds about 40 ns at the fast
+# corner and 100 ns at the slow one, against 37.5 ns less D. The scan_enable
 # check sources this after loading the database and must then fail setup
 # from group 3 to group 1 at both corners. The register is found from the
 # chain description beside the database, since the groups follow placement.
@@ -80,8 +80,8 @@ if { $register == "" } {
   error "scan_enable_slow_transition.tcl: no group 3 register reaches a group 1 D pin"
 }
 set net [[[[$block findInst $register] findITerm Q] getNet] getName]
-for { set index 0 } { $index < 40 } { incr index } {
+for { set index 0 } { $index < 160 } { incr index } {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets $net] \
     -buffer_name scan_enable_case_transition$index -net_name scan_enable_case_transition$index
 }
-puts "scan_enable_slow_transition.tcl: forty delay cells after $register/Q"
+puts "scan_enable_slow_transition.tcl: 160 delay cells after $register/Q"
