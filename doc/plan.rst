@@ -661,16 +661,23 @@ in Icarus (``make xcheck`` and ``xcheck-netlist``), the stagger separation
 (``make stagger``), the floorplan and chain checks, and the protocol models
 (``make model``). Each has a self-test on a bad input (``make selftest``).
 
-Mutants run in CI. Two survivors of the default draw on the current RTL are
-argued invisible at the ports, not proved. ``bulk_out_valid`` with its
-``bist_mode`` term stuck is one: ``bist_mode`` changes only in reset, reset
-empties the unload staging, and no sweep starts in BIST. The other holds bit
-5 of the piece offset at zero in one of the per-position ``reach`` terms of
-``sweep_ctrl``; that term also compares the offset against 19, which is
-already true at every offset that the stuck bit changes, so its output never
-differs. The ``sweeps`` run tries split points around offsets 0, 32 and 64,
-which catches the neighbouring variants of that mutant, but not every
-position at every offset.
+Mutants run in CI. Two survivors of the default draw on the current RTL have
+no test that can catch them, since neither is seen at a port under legal
+stimulus. ``bulk_out_valid`` with its ``bist_mode`` term stuck is one.
+``bist_mode`` changes only in reset, which empties the unload staging, and
+while it is high ``open_next`` keeps the lanes closed, so no command is taken,
+no sweep starts and the staging stays empty. A probe simulation with an unload
+held before a reset into BIST gave the same trace with and without the
+mutant; only a change of ``bist_mode`` with ``rst_n`` high tells them apart,
+and the interface does not allow it. The other holds bit 5 of the piece
+offset at zero in the ``reach`` term for position 19 of ``sweep_ctrl``. That
+term also compares the offset against 19, which is already true at every
+offset that the stuck bit changes. A Yosys SAT proof of that term against the
+original, run once outside the regression, found them equal for all 128
+offsets, while the sign-off command's proof over the whole design ran out of
+time and counts the mutant as a survivor. The ``sweeps`` run tries split
+points around offsets 0, 32 and 64, which catches the neighbouring variants
+of that mutant.
 
 ``make shift-sim`` simulates the shift of the final netlist with delays at
 both corners. It checks that each group edge moves only its own group, that
