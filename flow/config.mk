@@ -109,20 +109,20 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap cells are left out of the fill, since they break M1.b beside some
 # cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# Repair on the routed wires before the fill: run r14 ended detailed routing
-# with setup at -2.85 ns and 250 capacitance misses, all on long routed nets
-# whose drivers were sized on placement estimates. flow/eco.tcl extracts the
-# routed design, repairs design rules, setup and hold with the clock nets
-# held, places only the new and resized cells and routes the changed nets
-# again. The route stage clears HOLD_SLACK_MARGIN and the placement padding,
-# so they are passed under names of their own. On run r15 the round
-# repaired setup from -2.97 to -0.86 ns in its own view, but its
-# detailed_route then stopped (DRT-1010) on non-orthogonal wires of 72 nets
-# that it had not removed. That is not diagnosed yet, so the round is off
-# and the flow fills the routed database as it stands.
-# export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+# Repair on the routed wires before the fill: run r15 ended detailed routing
+# with setup at -3.74 ns at sign-off and 138 capacitance misses, all on long
+# routed nets whose drivers were sized on global routing estimates.
+# flow/eco.tcl times the routed design on its own extraction, scaled as
+# sign-off scales it, repairs design rules, setup and hold with the clock
+# nets held, places only the new and resized cells, and routes the whole
+# design again (see the script's head for why not only the changed nets).
+# The route stage clears HOLD_SLACK_MARGIN, the placement padding and the
+# routing hooks, so they are passed under names of their own.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_SLACK_MARGIN = 0.1
 export ECO_CELL_PAD_IN_SITES = 1
+export ECO_ROUTE_LAYERS_TCL = $(FASTROUTE_TCL)
+export ECO_ROUTE_ADJUST_TCL = $(PRE_GLOBAL_ROUTE_TCL)
 
 # Stamps
 # ORFS rebuilds a stage when its netlist, constraints or views change, but not
@@ -146,4 +146,5 @@ $(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(FLOW_RESULTS)/4_1_cts.odb: $(call stamp,Clocks,Routing) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/rename_nets.tcl \
   $(FLOW_DIR)/clock_nets.tcl $(SDC_FILE)
 $(FLOW_RESULTS)/5_1_grt.odb: $(call stamp,Routing,Finishing) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(call stamp,Finishing,Stamps) $(FLOW_DIR)/eco.tcl
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(call stamp,Finishing,Stamps) $(FLOW_DIR)/eco.tcl $(FASTROUTE_TCL) \
+  $(PRE_GLOBAL_ROUTE_TCL)

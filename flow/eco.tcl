@@ -1,12 +1,65 @@
 # Repair after detailed routing
 
+# The round times the routed design on its own extraction, repairs design
+# rules, setup and hold, places the new and resized cells and routes the
+# whole design again. Two faults of the tools shape it (run r16):
+# - repair_timing rebuffers a net along its global route. A database read
+#   from a file has none, and global routing skips every net that has
+#   wires, so every rebuffering failed (RSZ-0075 "makeBufferedNet failed",
+#   1,001 times) and repair only resized cells. The round therefore removes
+#   the wires once the extraction is read and routes the design globally
+#   before repair.
+# - detailed_route in a new session routes every net again from its guides,
+#   whatever wires the database holds. Run on the routed wires, its first
+#   pass assigned tracks to all 440,000 guides and counted 458,109
+#   violations against the old wires, and reading them had stopped it with
+#   DRT-1010 (non-orthogonal wire) on run r15. The whole design is therefore
+#   routed again on the new guides.
+
 # Extract the routed wires and read them for both corners
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one, through the SPEF's capacitance unit, and run r15
+# read setup 0.77 ns better without it. Each corner reads a copy with the
+# same unit.
 proc eco_extract { } {
   set spef $::env(RESULTS_DIR)/5_3_eco.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner {slow fast} unit {1.12 0.88} {
+    set copy $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $spef > $copy
+    if { [catch { exec grep -c "^\\*C_UNIT $unit PF\$" $copy }] } {
+      utl::error FLW 986 "No capacitance unit to scale in $spef."
+    }
+  }
+  eco_read_extraction
+}
+
+proc eco_read_extraction { } {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+  }
+}
+
+# Scale the kit's layer capacitance for global routing estimates by the same
+# factors, at each corner
+proc eco_scale_layers { } {
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach {line layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $text] {
+    foreach corner {slow fast} unit {1.12 0.88} {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr { $capacitance * $unit }]
+    }
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 987 "No layer resistance and capacitance in $::env(PLATFORM_DIR)/setRC.tcl."
+  }
+  puts "ECO: capacitance of $count layers scaled for global routing estimates"
 }
 
 # Print slack and design rule figures in a fixed form
@@ -62,10 +115,11 @@ proc eco_net_pins { } {
 }
 
 set block [ord::get_db_block]
-foreach name {ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES RCX_RULES MAX_REPAIR_ANTENNAS_ITER_DRT} {
+foreach name {ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
+    MAX_REPAIR_ANTENNAS_ITER_DRT} {
   if { ![env_var_exists_and_non_empty $name] } {
-    utl::error FLW 981 "$name is not set. The route stage clears HOLD_SLACK_MARGIN and the placement\
-      padding, so the flow settings pass them under names of their own."
+    utl::error FLW 981 "$name is not set. The route stage clears HOLD_SLACK_MARGIN, the placement\
+      padding and the routing hooks, so the flow settings pass them under names of their own."
   }
 }
 
@@ -103,70 +157,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair design rules and timing
-# Margins of 15% on slew and capacitance and 0.2 ns on setup cover the
-# sign-off corner's maximum RC, which is about 11% above the nominal
-# extraction read here and read setup 0.6 ns worse on run r14.
-# The transition bound of global routing (flow/route_adjust.tcl) holds here
-# too, since the kit's 2.5 ns lets small cells drive long wires.
-set_max_transition 1.5 [current_design]
-global_route -start_incremental
-log_cmd repair_design -slew_margin 15 -cap_margin 15 -verbose
-log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
-
-# Legalize new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $placed $name] && [dict get $placed $name] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "ECO: [llength $locked] cells locked, [expr { [llength [$block getInsts]] - [llength $locked] }] free"
-set_placement_padding -global -left $::env(ECO_CELL_PAD_IN_SITES) -right $::env(ECO_CELL_PAD_IN_SITES)
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-global_route -end_incremental
-
-# Release the clock nets
-foreach net $marked {
-  $net setDoNotTouch 0
-}
-
-# Find the nets whose pins changed or moved
-set after [eco_net_pins]
-set changed {}
-set touched_clocks {}
-dict for {name pins} $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    lappend changed $name
-    if { $name in $clock_nets } {
-      lappend touched_clocks $name
+# Place the new and resized cells, with every other cell locked
+proc eco_legalize { block placed } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $placed $name] && [dict get $placed $name] == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set removed 0
-foreach name [dict keys $before] {
-  if { ![dict exists $after $name] } {
-    incr removed
+  puts "ECO: [llength $locked] cells locked, [expr { [llength [$block getInsts]] - [llength $locked] }] free"
+  set_placement_padding -global -left $::env(ECO_CELL_PAD_IN_SITES) -right $::env(ECO_CELL_PAD_IN_SITES)
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "ECO: [llength $changed] nets changed or added, $removed removed"
-if { [llength $touched_clocks] } {
-  utl::error FLW 982 "Repair changed [llength $touched_clocks] clock nets, first [lindex $touched_clocks 0]."
+  check_placement -verbose
 }
 
-# Remove their wires so that they are routed again
+# Remove every signal wire
+# The extraction read above stays on every net that repair leaves alone.
 set destroyed 0
-foreach name $changed {
-  set wire [[$block findNet $name] getWire]
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
     incr destroyed
@@ -174,7 +192,74 @@ foreach name $changed {
 }
 puts "ECO: wires of $destroyed nets removed"
 
-# Route the changes with the stage's own arguments
+# Route globally, so that repair can rebuffer along the routes
+set_max_transition 1.5 [current_design]
+source $::env(ECO_ROUTE_LAYERS_TCL)
+source $::env(ECO_ROUTE_ADJUST_TCL)
+# Access points first, as the global route stage has them. With 30
+# iterations and no access points, 10 overflows were left on Metal2, Metal3
+# and Metal5 (run r16). Detailed routing starts from the guides of the
+# incremental route below, whose overflow is reported.
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$access_args
+log_cmd global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt -verbose
+# Read the extraction again, which the global route replaced with its own
+# estimates (setup -4.254 ns against -3.739 ns on run r16). Repair estimates
+# only the nets that it changes.
+eco_scale_layers
+est::set_parasitics_src global_routing
+eco_read_extraction
+eco_report routed_globally
+
+# Repair design rules, then timing
+# Margins of 10% on slew and capacitance and 0.1 ns on setup leave room for
+# the new routes. The transition bound of global routing holds here too,
+# since the kit's 2.5 ns lets small cells drive long wires. Repair runs
+# outside incremental routing, as in the global route stage: inside it,
+# repair_timing stopped with GRT-0228 (edge usage 65535). The new cells are
+# placed before each incremental route: left where repair put them, they
+# piled up in the sweep engine and the route stayed in maze routing for
+# over ten minutes.
+log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+global_route -start_incremental
+eco_legalize $block $placed
+global_route -end_incremental -allow_congestion
+log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+global_route -start_incremental
+eco_legalize $block $placed
+global_connect
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion_repaired.rpt
+
+# Release the clock nets
+foreach net $marked {
+  $net setDoNotTouch 0
+}
+
+# Check that the clock nets kept their pins
+set after [eco_net_pins]
+set changed 0
+set touched_clocks {}
+dict for {name pins} $after {
+  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+    incr changed
+    if { $name in $clock_nets } {
+      lappend touched_clocks $name
+    }
+  }
+}
+puts "ECO: $changed nets changed or added"
+if { [llength $touched_clocks] } {
+  utl::error FLW 982 "Repair changed [llength $touched_clocks] clock nets, first [lindex $touched_clocks 0]."
+}
+eco_report repaired
+
+# Route with the stage's own arguments
 set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 file delete $drc_report
 set route_args {}
