@@ -198,15 +198,16 @@ source $::env(ECO_ROUTE_LAYERS_TCL)
 source $::env(ECO_ROUTE_ADJUST_TCL)
 # Access points first, as the global route stage has them. With 30
 # iterations and no access points, 10 overflows were left on Metal2, Metal3
-# and Metal5 (run r16). Detailed routing starts from the guides of the
-# incremental route below, whose overflow is reported.
+# and Metal5 (run r16). Congestion is not allowed: with -allow_congestion
+# the antenna repair's routes marked the guides congested, and the
+# detailed route after it stopped (DRT-0352) with the first route done.
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 log_cmd pin_access {*}$access_args
-log_cmd global_route -congestion_iterations 50 -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt -verbose
+log_cmd global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt \
+  -verbose
 # Read the extraction again, which the global route replaced with its own
 # estimates (setup -4.254 ns against -3.739 ns on run r16). Repair estimates
 # only the nets that it changes.
@@ -227,14 +228,13 @@ eco_report routed_globally
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 global_route -start_incremental
 eco_legalize $block $placed
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 global_route -start_incremental
 eco_legalize $block $placed
 global_connect
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion_repaired.rpt
 
 # Release the clock nets
 foreach net $marked {
