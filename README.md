@@ -76,20 +76,27 @@ Closed:
 Open (each stands in `signoff/pending`):
 
 - Setup in the sweep engine and the slew and capacitance misses on the
-  same nets. The repair round after detailed routing (`flow/eco.tcl`) is
-  built but stopped on run r15 (buffering fails on the drivers it tries,
-  and detailed routing rejects non-orthogonal wires after the incremental
-  global route); it is switched off until that is understood.
-- Insertion delay (4.40 ns) and skew (1.24 ns) over their limits.
+  same nets (run r15). The repair round before the fill (`flow/eco.tcl`)
+  now times the routed design on its own extraction, scaled as sign-off
+  scales it, repairs, and routes the whole design again. On run r16 it took
+  setup from -3.739 to -0.969 ns in its own view (an estimate on global
+  routes for the changed nets) and the new route reached 0 faults; its
+  antenna rounds, the sign-off run and the checks on that layout are not in
+  this commit yet (record `runs/r16_routed_repair.rst`).
+- Insertion delay (4.40 ns) and skew (1.24 ns) over their limits; three
+  attempts have missed.
 - The `scan_enable` window: hold is met since run r15, setup fails at the
-  slow corner on the same unrepaired tree, and the shift to capture
-  transition (last group 3 shift edge to the capture edge of groups 0 and
-  1, 12.5 ns less D) fails by 6.6 ns at the slow corner. Closing the last
-  needs a change to the interface or the plan.
-- The shift simulation fails at both corners (late `scan_enable` at the
-  slow corner, one chain hop race at the fast corner).
-- Two surviving mutants (bulk_tx bist_mode, sweep_ctrl vec_piece) have no
-  better test yet.
+  slow corner on r15's unrepaired tree. The shift to capture transition
+  failed by 6.6 ns on r15; the interface now keeps `scan_clk` low for one
+  period between the last shift and the capture (review finding 13), and
+  the check and the shift simulation follow it.
+- The shift simulation fails on run r15 at both corners (late
+  `scan_enable` at the slow corner, one chain hop race at the fast corner).
+- The shift misses of r15 ran into clock gate enables, which are not
+  captured in shift; the constraints cut them since commit 7892fc3, with a
+  check that every gate is open or closed in shift.
+- Two surviving mutants (bulk_tx bist_mode, sweep_ctrl vec_piece) cannot be
+  seen at a port under legal stimulus (plan, Verification) and have no test.
 - The synthesized design is 1.4 times the planned size (plan, Size).
 
 ## Documents
