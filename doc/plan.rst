@@ -683,13 +683,12 @@ of that mutant.
 both corners. It checks that each group edge moves only its own group, that
 every chain shifts by one bit a cycle, and that no group edge is added or
 lost when ``scan_enable`` changes at several points in its window through
-shift, capture and shift. On run r14 the first two hold at both corners, but
-the run fails: at the slow corner the group 3 edge reaches its registers at
-up to 23.6 ns, after the window opens at 22.0 ns (D measured 7.1 ns, not the
-6.4 ns assumed above), and 9 registers lose their pattern. The last shift
-edge of group 3 against the capture edge of groups 0 and 1 is timed in
-neither scan mode, and at the fast corner two ``sweep/ctrl/sel_offset`` chain
-hops miss hold by about 0.2 ns. On the tree database the fast corner passes. ``make check-scan-enable`` times ``scan_enable`` to every
+shift, capture and shift, with ``scan_clk`` held low for a period ahead
+of each capture. On run r16 it passes at the fast corner and fails at the
+slow one: the late change at select latch 1 gives group 1 one extra edge,
+and the group 3 edge reaches its registers up to 23.8 ns after the rising
+edge, after the window opens at 22.0 ns (D measured 6.45 ns and a longer
+tree than the 3.1 ns assumed above). ``make check-scan-enable`` times ``scan_enable`` to every
 scan flop and both select latches against the window at both corners.
 ``make gatesim`` runs the bench on a netlist or flow database in Icarus, with
 10 ps on every flop and latch output, because the kit's models change

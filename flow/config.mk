@@ -116,9 +116,13 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # sign-off scales it, repairs design rules, setup and hold with the clock
 # nets held, places only the new and resized cells, and routes the whole
 # design again (see the script's head for why not only the changed nets).
-# The route stage clears HOLD_SLACK_MARGIN, the placement padding and the
-# routing hooks, so they are passed under names of their own.
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+# On run r16 it took setup to -1.90 ns, but its route left 19,668 minimum
+# area faults and 2 antenna nets that detailed routing did not report, so
+# it is off until its route is clean, and the fill runs on the route
+# stage's database. The route stage clears HOLD_SLACK_MARGIN, the placement
+# padding and the routing hooks, so they are passed under names of their
+# own.
+# export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_SLACK_MARGIN = 0.1
 export ECO_CELL_PAD_IN_SITES = 1
 export ECO_ROUTE_LAYERS_TCL = $(FASTROUTE_TCL)
