@@ -187,7 +187,19 @@ session before detailed routing, which the route stage does not, and that
 is the first thing to try. Two nets also kept their antenna breaks after
 five rounds.
 
-LVS passed (10 of 10 items); DRC, with the extra rules, was still running at this commit. Equivalence, gate-level simulation, IR, power, crossings, corners, bench, coverage and mutants passed.
+The run ended (43 minutes)::
+
+    SIGNOFF FAIL fac_slice (not signed off): 23 passed; failed: routing, antenna, drc, clocks; open: slack, electrical
+    fail rule/M2.d: 44168 of 'Min. Metal2 area (um2) = 0.144' at (1338.72, 409.92) ...
+    fail rule/M3.d: 5004 of 'Min. Metal3 area (um2) = 0.144'
+    fail rule/M4.d: 2271 of 'Min. Metal4 area (um2) = 0.144'
+    fail rule/M2.a: 2, M2.b: 1, M3.a: 2
+
+The kit's deck confirms the minimum area faults of the routing check, so
+the GDS of this run is not usable. LVS passed (10 of 10 items), and
+equivalence, gate-level simulation, IR, power, crossings, corners, bench,
+coverage and mutants passed. The clocks failure is the stale pending row
+for port skew, which now passes; the row is removed.
 
 The project's own checks
 ------------------------

@@ -43,7 +43,7 @@ estimates rest on placement or global-routing parasitics.
 | Setup and hold, shift | 0 | r16: setup met, hold -0.018 ns fast at two chain hops; r15: -3.559 and -5.222 ns into clock gate enables, now cut in shift | signoff slack |
 | Slew, capacitance, fanout | kit limits | r16: 42 and 34 pins over, fanout met; r15: 107 and 138 pins | signoff electrical |
 | Detailed routing, antennas | clean | r16: 19,668 routing faults (minimum area) and 2 antenna nets; r15: 0 and 0 | signoff routing and antenna |
-| LVS and DRC | clean | r16: LVS clean, DRC not finished at this commit; r15: both clean | signoff lvs and drc |
+| LVS and DRC | clean | r16: LVS clean, DRC fails (51,443 minimum area faults on Metal2 to Metal4, 5 width and space faults); r15: both clean | signoff lvs and drc |
 | Starting utilization | 52% | 51.67% | run r16 |
 | Aspect ratio | at most 1.5 | 1.139 | run r16 |
 | Cells | about 30,000, ceiling 60,000 | 44,293 synthesized | plan, Size |
@@ -88,9 +88,10 @@ Open (each stands in `signoff/pending`):
   capacitance misses on the same nets. The sweep control's vector
   registers and their logic lie far apart, so repair's splits are routed
   long again.
-- The repair round's second route: 19,668 minimum area faults that
-  detailed routing did not report, and 2 antenna nets (run r16). Not yet
-  diagnosed; the round is off.
+- The repair round's second route: minimum area faults that detailed
+  routing did not report (19,668 in the routing check, 51,443 in the
+  kit's DRC deck) and 2 antenna nets (run r16). Not yet diagnosed; the
+  round is off.
 - Insertion delay (4.10 ns) and skew (1.03 ns) over their limits; three
   attempts have missed.
 - Stagger at the fast corner, group 2 to 3, 1.772 ns on r16's second
