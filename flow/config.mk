@@ -68,6 +68,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_insert.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
+# The flow's wire estimates carry sign-off's corner scaling of capacitance
+# (flow/parasitics.tcl), from placement on.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 # Pad every cell by a site on each side. Detailed routing of run r13 spent
 # over an hour on shorts and spacing faults on Metal2, nine tenths of them in
 # the sweep engine's 300 by 200 um around 1,750 1,150 um, where the small
@@ -143,8 +146,8 @@ stamp = $(if $(1),$(shell mkdir -p $(FLOW_STAMPS) && \
 $(FLOW_RESULTS)/1_2_yosys.v: $(call stamp,Design,Floorplan) $(PROJECT_DIR)/design.json
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(call stamp,Floorplan,Placement) \
   $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
-$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(call stamp,Placement,Clocks)
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_groups.tcl $(FLOW_DIR)/scan_chains.tcl
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(call stamp,Placement,Clocks) $(LAYER_PARASITICS_FILE)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/sweep_gather.tcl $(FLOW_DIR)/scan_groups.tcl $(FLOW_DIR)/scan_chains.tcl
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(FLOW_RESULTS)/4_1_cts.odb: $(call stamp,Clocks,Routing) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/rename_nets.tcl \

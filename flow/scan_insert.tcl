@@ -1,6 +1,7 @@
 # Scan insertion after global placement
 
 set scan_dir [file dirname [info script]]
+source [file join $scan_dir sweep_gather.tcl]
 source [file join $scan_dir scan_groups.tcl]
 source [file join $scan_dir scan_chains.tcl]
 
