@@ -9,22 +9,42 @@
 #   1,001 times) and repair only resized cells. The round therefore removes
 #   the wires once the extraction is read and routes the design globally
 #   before repair.
-# - detailed_route in a new session routes every net again from its guides,
-#   whatever wires the database holds. Run on the routed wires, its first
-#   pass assigned tracks to all 440,000 guides and counted 458,109
-#   violations against the old wires, and reading them had stopped it with
-#   DRT-1010 (non-orthogonal wire) on run r15. The whole design is therefore
-#   routed again on the new guides.
+# - detailed_route in a new session routes again every net that has guides,
+#   and the routed database keeps the guides of 64,814 of its 64,819 nets.
+#   Run on the routed wires, its first pass assigned tracks to all 440,000
+#   guides and counted 458,109 violations against old wires whose minimum
+#   area patches an extraction in the same session had dropped (see
+#   eco_extract). With the extraction in a process of its own, the guides
+#   cleared and only the changed nets routed (3,160 nets, congestion
+#   allowed, run r15's route), detailed routing still stood at 945 Metal2
+#   shorts and spacing faults after 16 passes and was stopped (run r17's
+#   record). The whole design is therefore routed again on new guides.
 
-# Extract the routed wires and read them for both corners
-# Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
-# 0.88 at the fast one, through the SPEF's capacitance unit, and run r15
-# read setup 0.77 ns better without it. Each corner reads a copy with the
-# same unit.
-proc eco_extract { } {
+# Extract a database in a process of its own and read the result for both
+# corners. In the session that routes, extract_parasitics rewrites every
+# wire into its own order and drops the patches that detailed routing adds
+# for minimum area: on run r15's route, the 89,290 patch rectangles of the
+# written DEF became 0. That was the cause of run r16's 19,668 minimum area
+# faults, since this round extracted again after its second route and the
+# fill stage wrote the rewritten wires. Sign-off scales the extracted
+# capacitance by 1.12 at the slow corner and by 0.88 at the fast one,
+# through the SPEF's capacitance unit, and run r15 read setup 0.77 ns better
+# without it. Each corner reads a copy with the same unit.
+proc eco_extract { odb } {
   set spef $::env(RESULTS_DIR)/5_3_eco.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set script $::env(RESULTS_DIR)/5_3_eco_extract.tcl
+  set stream [open $script w]
+  puts $stream "read_db $odb"
+  puts $stream "set_thread_count $::env(NUM_CORES)"
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $stream "write_spef $spef"
+  close $stream
+  file delete $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  if { ![file exists $spef] } {
+    utl::error FLW 988 "Extraction of $odb wrote no $spef."
+  }
   foreach corner {slow fast} unit {1.12 0.88} {
     set copy $::env(RESULTS_DIR)/5_3_eco_$corner.spef
     exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $spef > $copy
@@ -116,7 +136,7 @@ proc eco_net_pins { } {
 
 set block [ord::get_db_block]
 foreach name {ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
-    MAX_REPAIR_ANTENNAS_ITER_DRT} {
+    MAX_REPAIR_ANTENNAS_ITER_DRT OPENROAD_EXE NUM_CORES} {
   if { ![env_var_exists_and_non_empty $name] } {
     utl::error FLW 981 "$name is not set. The route stage clears HOLD_SLACK_MARGIN, the placement\
       padding and the routing hooks, so the flow settings pass them under names of their own."
@@ -125,8 +145,7 @@ foreach name {ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL E
 
 # Timing before repair
 puts "ECO: extracting the routed design"
-define_process_corner -ext_model_index 0 X
-eco_extract
+eco_extract $::env(RESULTS_DIR)/5_2_route.odb
 set_propagated_clock [all_clocks]
 eco_report before
 
@@ -294,7 +313,8 @@ puts "ECO antennas: $antennas nets after $rounds rounds"
 
 # Timing after repair
 puts "ECO: extracting the repaired design"
-eco_extract
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
+eco_extract $::env(RESULTS_DIR)/5_3_eco_routed.odb
 eco_report after
 report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} \
   -digits 3 > $::env(REPORTS_DIR)/5_3_eco_setup.rpt
