@@ -502,6 +502,17 @@ centre of the clock loads. The other south pins sit under column 3. The
 channels between neighbouring memories carry placement blockages of 30%,
 which keep their mouths routable (runs r07 to r10).
 
+The class, rank and selection stages of ``sweep_ctrl`` (about 9,800 cells
+without the step buffer) belong in band CD beside the sweep channel. From
+the placer's centre start they spread over all three bands (run r15: about
+4,500 of them in band AB), and their nets crossed the memory rows through
+the channels. After global placement, ``flow/sweep_gather.tcl`` moves them
+into band CD in their placed order and places the design again from there
+(run r17: 5,270 in band CD, 1,031 north of it). The placer's fence regions
+were tried first and diverged with the memories in the core. The flow's
+wire estimates carry sign-off's capacitance scaling of 1.12 at the slow
+corner and 0.88 at the fast one from placement on (``flow/parasitics.tcl``).
+
 Power
 -----
 
