@@ -234,6 +234,29 @@ routing stood at 945 Metal2 shorts and spacing faults after 16 passes and
 was stopped. The round therefore still routes the whole design again.
 
 The fixed round was not part of this run: its fill stage ran without it.
+After this run's sign-off, the fixed round ran once on r17's routed
+database, in a work folder of its own at four threads (1 h 7 min), with
+``PRE_FILLCELL_TCL`` set on the command line::
+
+    ECO before setup slow: worst -0.679 ns, tns -7.985 ns, endpoints 40
+    ECO before hold fast: worst -0.018 ns, tns -0.123 ns, endpoints 8
+    ECO before design rules slow: slew 420, capacitance 35, fanout 11
+    ECO repaired setup slow: worst -0.802 ns, tns -0.977 ns, endpoints 2
+    ECO antennas: 1 nets after 5 rounds
+    ECO after setup slow: worst -0.932 ns, tns -7.433 ns, endpoints 32
+    ECO after hold fast: worst 0.029 ns, tns 0.000 ns, endpoints 0
+    ECO after hold slow: worst 0.083 ns, tns 0.000 ns, endpoints 0
+    ECO after design rules slow: slew 104, capacitance 16, fanout 52
+    ECO detailed route: 0 violations
+    eco: PASS
+
+Its own extraction before repair equals sign-off's figures (-0.679 ns), and
+the second route ended with 0 faults, so the extraction fix holds as far
+as the router's check goes; no sign-off run read this route. Hold was
+closed, but the worst setup fell to -0.932 ns: the whole design routed
+again put an ``a21o_1`` of extractor 1 on 350 fF (1.62 ns), a net that
+repair had seen short. One antenna net was left. The round is not kept,
+and the fill stage stays without it.
 
 Not checked
 -----------

@@ -96,8 +96,9 @@ Open (each stands in `signoff/pending`):
   sweep control's selection register and the extractors), hold at the rec3
   memory's BIST data pins (-0.050 ns slow, -0.018 ns fast), and the slew
   and capacitance misses on nets that detailed routing made longer than
-  their global routes. The repair round after routing, which would take
-  them, is switched off and not yet run with its fix.
+  their global routes. The repair round after routing, run once with its
+  fix on r17's routed database, met hold but left setup at -0.932 ns, since
+  its second full route makes other nets long; it stays off.
 - Insertion delay (4.10 ns) and skew (1.06 ns) over their limits; three
   attempts have missed.
 - The `scan_enable` window: setup fails at the slow corner by 0.062 ns
