@@ -131,11 +131,15 @@ Second round
        and 1 shift while groups 2 and 3 capture, and a change near 12.5 ns
        meets the closing edge of group 3's select latch.
      - medium
-     - ``scan_enable`` changes at the pin only from 22.0 ns after the rising
-       edge of ``scan_clk`` until 1 ns before the next one, which opens after
-       the group 3 edge has reached its registers at every corner. The
-       interface and the plan state it, and the flow's constraints time the
-       pin to that window. A simulation of ``clock_ctrl`` with slow and fast
+     - ``scan_enable`` changes at the pin only while ``scan_clk`` is low:
+       it rises from 22.0 ns after the capture edge until 1 ns before the
+       next rising edge, and falls in the period in which ``scan_clk`` is
+       held low ahead of the capture, from 24.0 ns after the last rising
+       shift edge until 1 ns before the capture edge. Each window opens after
+       the last group 3 edge has reached its registers at every corner (the
+       fall window moved from 22.0 ns in the last shift cycle after run r17's
+       shift simulation). The interface and the plan state it, and the
+       flow's constraints time the pin to those windows. A simulation of ``clock_ctrl`` with slow and fast
        delays showed a short pulse when the change lands within about 0.4 ns
        of the edge that closes a select latch, hence the 1 ns margin.
      - ``make check-scan-enable`` times both ends of the window to every scan

@@ -467,23 +467,28 @@ four shift groups, and ``rst_n`` reaches the registers directly, without the
 synchronizer. With ``scan_enable`` high the sixteen chains shift from
 ``scan_in[i]`` to ``scan_out[i]``. The chain and group description is written
 by the flow. ``scan_out`` is low in the RTL, since the chains are stitched
-after placement. ``scan_enable`` changes only from 22.0 ns after the rising
-edge of ``scan_clk`` until 1.0 ns before the next rising edge, with
-``scan_clk`` held low in between if the tester needs a longer window. The
-window applies at the pin. It opens after the group 3 edge has reached its
-registers at every corner (the falling edge, the stagger step D of up to
-6.4 ns and the tree of group 3), and it closes early enough for the change to
-reach every group 0 register and both select latches before the next rising
-edge. A later change can meet the closing edge of a select latch and cut a
-group clock pulse, and an earlier one can reach group 3 before its own edge.
+after placement. ``scan_enable`` changes only while ``scan_clk`` is low, in
+one window for each direction, both at the pin. It falls (shift to capture)
+in the period in which ``scan_clk`` is held low ahead of the capture (below),
+from 24.0 ns after the last rising shift edge until 1.0 ns before the capture
+edge. It rises (capture to shift) from 22.0 ns after the capture edge until
+1.0 ns before the next rising edge, with ``scan_clk`` held low longer if the
+tester needs a wider window. Each window opens after the last group 3 edge
+has reached its registers at every corner: in shift that edge comes after the
+falling edge, the stagger step D of up to 6.4 ns and the tree of group 3, up
+to 23.4 ns after the rising edge at the slow corner, and in capture D is
+bypassed. Each window closes early enough for the change to reach every
+group 0 register and both select latches before the next rising edge. A later
+change can meet the closing edge of a select latch and cut a group clock
+pulse, and an earlier one can reach group 3 before its own edge.
 
 Between the last shift cycle and the capture cycle, ``scan_clk`` must stay
 low for one whole period (25 ns), so the capture edge comes 50 ns after the
 last rising shift edge. The last shift edge of groups 1 and 3 is delayed by
 the stagger step, and the functional paths from group 3 into groups 0 and 1
 need more than the 12.5 ns less D that a capture edge in the next period
-would leave. ``scan_enable`` falls in its window as above, which then ends
-1 ns before the capture edge. From capture back to shift no pause is needed.
+would leave. The fall of ``scan_enable`` lies in this period. From capture
+back to shift no pause is needed.
 
 Where requests meet
 -------------------

@@ -357,15 +357,24 @@ functional paths from group 3 only 12.5 ns less D (about 6 ns at the slow
 corner, against up to a whole core clock period of logic). The bypass select of groups 1 and 3 is
 held by a latch that is transparent only while both inputs of its mux are low,
 so that no change of ``scan_enable`` can cut or add a pulse. ``scan_enable``
-changes only from 22.0 ns after the rising edge of ``scan_clk`` until 1 ns
-before the next rising edge, so every group of one cycle sees the same value.
-The window is set at the pin. At the slow corner the group 3 edge reaches its
-registers about 22 ns after the rising edge (12.5 ns, D of 6.4 ns and 3.1 ns
-of tree), less the 1 ns that the ``scan_enable`` tree takes at least, and the
-tree must bring a change at 24 ns to every group 0 register within the
-insertion delay of group 0. ``make check-scan-enable`` times both ends at
-both corners. An earlier window that opened at the group 3 edge at the pin
-failed hold at group 3 by 2.7 ns at the slow corner, and with the flow's
+changes only while ``scan_clk`` is low, so every group of one cycle sees the
+same value, in one window at the pin for each direction. It rises (capture to
+shift) from 22.0 ns after the capture edge until 1 ns before the next rising
+edge; in the capture cycle D is bypassed, and group 3 has its edge about
+17 ns after the rising edge at the slow corner. It falls (shift to capture) in
+the period in which the tester holds ``scan_clk`` low ahead of the capture,
+from 24.0 ns after the last rising shift edge until 1 ns before the capture
+edge. At the slow corner the delayed group 3 edge of the last shift cycle
+reaches its registers up to 23.3 ns after the rising edge (12.5 ns, D of
+6.4 ns and up to 4.4 ns of tree, run r17), later than the 22 ns first assumed
+here with 3.1 ns of tree, and a fall at 22.0 ns in the last shift cycle met
+group 3 before its edge in the shift simulation of run r17. The
+``scan_enable`` tree takes at least 1 ns, and it must bring a change at the
+close of either window to every group 0 register within the insertion delay
+of group 0. ``make check-scan-enable`` times both ends at both corners, with
+the opening at 22.0 ns against the delayed group 3 edge, which is stricter
+than either window. An earlier window that opened at the group 3 edge at the
+pin failed hold at group 3 by 2.7 ns at the slow corner, and with the flow's
 constraints then timing the pin at 18 ns, the ``scan_enable`` tree took
 6.2 ns and failed setup (run r13).
 A change within about 0.4 ns of the edge that closes a select latch can still
@@ -693,14 +702,24 @@ of that mutant.
 ``make shift-sim`` simulates the shift of the final netlist with delays at
 both corners. It checks that each group edge moves only its own group, that
 every chain shifts by one bit a cycle, and that no group edge is added or
-lost when ``scan_enable`` changes at several points in its window through
-shift, capture and shift, with ``scan_clk`` held low for a period ahead
-of each capture. On run r16 it passes at the fast corner and fails at the
-slow one: the late change at select latch 1 gives group 1 one extra edge,
-and the group 3 edge reaches its registers up to 23.8 ns after the rising
-edge, after the window opens at 22.0 ns (D measured 6.45 ns and a longer
-tree than the 3.1 ns assumed above). ``make check-scan-enable`` times ``scan_enable`` to every
-scan flop and both select latches against the window at both corners.
+lost when ``scan_enable`` changes at the opening, the middle and the close
+of its windows through shift, capture and shift, with ``scan_clk`` held low
+for a period ahead of each capture. Icarus does not annotate the SDF's wire
+delays at this size, so each wire delay is added to the paths from the input
+that it feeds; the flop models then sample at the clock edge without the
+clock's wire delay, and each scan flop's D, SCD and SCE get a transport delay
+of their own wire delay less the clock's, so that data and clock keep the
+order that the wire delays give. The bench reports any case in which the
+simulation still orders them otherwise. On run r17's database it failed at
+both corners: at the slow corner the fall of ``scan_enable`` at 22.0 ns in
+the last shift cycle came before the group 3 edge had reached its registers
+(22.6 to 23.3 ns), and at the fast corner the model sampled the D of
+live/carry_address[82] before a change that reaches the pin 0.138 ns after
+the clock. With the fall moved into the period in which ``scan_clk`` is held
+low (interface, Test pins) it passed at the slow corner, and with the
+transport delays at the fast corner, on the same database.
+``make check-scan-enable`` times ``scan_enable`` to every scan flop and both
+select latches against the window at both corners.
 ``make gatesim`` runs the bench on a netlist or flow database in Icarus, with
 10 ps on every flop and latch output, because the kit's models change
 outputs in the same step as the clock and the order against the memories'

@@ -175,9 +175,12 @@ class Netlist:
                     table[instance["pins"][pin]] = (instance, pin)
         return table
 
-    def write(self, path, outputs):
+    def write(self, path, outputs, late=None):
         """Write the netlist with short instance names, the standard cells
-        split into blocks so that the SDF reader finds each one quickly."""
+        split into blocks so that the SDF reader finds each one quickly.
+        late maps an instance to the transport delays put ahead of its input
+        pins (see data_delays)."""
+        late = late or {}
         cells = [instance for instance in self.instances if instance["cell"] != MACRO]
         macros = [instance for instance in self.instances if instance["cell"] == MACRO]
         blocks = [cells[start:start + BLOCK_SIZE] for start in range(0, len(cells), BLOCK_SIZE)]
@@ -201,8 +204,14 @@ class Netlist:
                 alias = f"{PREFIX}{index}"
                 instance["path"] = f"block{number}/{alias}"
                 instance["scope"] = f"block{number}.{alias}"
-                connections = ", ".join(f".{pin}({ports[expression] if expression else ''})"
-                                        for pin, expression in instance["pins"].items())
+                pins = {pin: ports[expression] if expression else "" for pin, expression in instance["pins"].items()}
+                for pin, delay in sorted(late.get(instance["name"], {}).items()):
+                    if pins.get(pin):
+                        wire = f"{alias}_{pin}_late"
+                        module.append(f"  wire {wire};")
+                        module.append(f"  shift_late #({delay:.4f}) {alias}_{pin}_delay (.a({pins[pin]}), .y({wire}));")
+                        pins[pin] = wire
+                connections = ", ".join(f".{pin}({local})" for pin, local in pins.items())
                 module.append(f"  {instance['cell']} {alias} ({connections});")
             module.append("endmodule\n")
             text.append("\n".join(module))
@@ -443,6 +452,30 @@ def write_sdf(sdf, netlist, path):
     return folded, unpathed, absent
 
 
+def data_delays(netlist, sdf, chains, field):
+    """Transport delays ahead of the D, SCD and SCE pins of each scan flop.
+    The SDF writer adds a flop's clock wire delay to its CLK to Q path, so
+    the model samples at the clock edge without it, and the data pins have
+    no path to carry their own wire delay. Delaying each data pin by its
+    wire delay less the clock's restores the order of data and clock that
+    the wire delays give. Where the clock wire is the longer, the pin is
+    left undelayed, and the bench's order check (kind 7) still reports any
+    case in which the simulation then samples otherwise."""
+    late = {}
+    for number in range(16):
+        for kind, group, name in chains[number]["cells"]:
+            if kind != "register" or name not in netlist.by_name:
+                continue
+            clock = sdf.wires.get((name, "CLK"))
+            clock_delay = fold_value(clock)[field] if clock else 0.0
+            for pin in ("D", "SCD", "SCE"):
+                wire = sdf.wires.get((name, pin))
+                delay = (fold_value(wire)[field] if wire else 0.0) - clock_delay
+                if delay >= 0.0005:
+                    late.setdefault(name, {})[pin] = round(delay, 4)
+    return late
+
+
 # Chain description
 
 def read_chains(path, edits=()):
@@ -634,7 +667,7 @@ def real_list(values):
     return ", ".join(f"{value:.4f}" for value in values)
 
 
-def write_design(path, netlist, sdf, groups, chains, field, sdf_path, args):
+def write_design(path, netlist, sdf, groups, chains, field, sdf_path, args, late):
     lines = []
     missing = 0
     absent = []
@@ -664,6 +697,8 @@ def write_design(path, netlist, sdf, groups, chains, field, sdf_path, args):
                   f"  localparam integer VARIANTS = {args.variants};",
                   f"  localparam real ENABLE_OPEN = {args.window[0]:.3f};",
                   f"  localparam real ENABLE_CLOSE = {args.window[1]:.3f};",
+                  f"  localparam real FALL_OPEN = {args.fall_window[0]:.3f};",
+                  f"  localparam real FALL_CLOSE = {args.fall_window[1]:.3f};",
                   f"  localparam [15:0] FALLING_CHAINS = 16'h{falling:04x};"]
     lines.append("  initial begin")
     for number in range(16):
@@ -694,6 +729,11 @@ def write_design(path, netlist, sdf, groups, chains, field, sdf_path, args):
                 if not {"CLK", "D", "SCD", "SCE", "Q"} <= set(instance["pins"]):
                     raise Failure(f"{name} ({instance['cell']}) is no scan flop")
                 values, count = check_values(sdf, name, ("posedge", "CLK"), ("D", "SCD", "SCE"), field)
+                # The probe sees each data pin after its transport delay
+                for index, pin in enumerate(("D", "SCD", "SCE")):
+                    shift = late.get(name, {}).get(pin, 0.0)
+                    values[6 * index + 4] -= shift
+                    values[6 * index + 5] -= shift
                 clock = sdf.wires.get((name, "CLK"))
                 high, high_missing = width_value(sdf, name, "posedge", "CLK", field)
                 low, low_missing = width_value(sdf, name, "negedge", "CLK", field)
@@ -839,11 +879,12 @@ def simulate(args, corner, folder, case):
 
     # Write the simulation inputs
     sim_netlist = os.path.join(folder, "netlist.v")
-    blocks = netlist.write(sim_netlist, outputs)
+    late = data_delays(netlist, sdf, chains, field)
+    blocks = netlist.write(sim_netlist, outputs, late)
     sim_sdf = os.path.join(folder, "delays.sdf")
     folded, unpathed, unmatched = write_sdf(sdf, netlist, sim_sdf)
-    missing, absent = write_design(folder, netlist, sdf, groups, chains, field, sim_sdf, args)
-    figures.update(folded=folded, unpathed=unpathed, conditional=sdf.conditional_only, blocks=blocks,
+    missing, absent = write_design(folder, netlist, sdf, groups, chains, field, sim_sdf, args, late)
+    figures.update(late=sum(len(pins) for pins in late.values()), folded=folded, unpathed=unpathed, conditional=sdf.conditional_only, blocks=blocks,
                    missing_checks=missing, macro_checks=sdf.macro_checks)
     log(f"{corner}: {folded} paths carry their input wire delay, {sdf.conditional_only} paths given only under "
         f"conditions take the widest, {missing} timing check values missing")
@@ -967,6 +1008,11 @@ def report(figures):
     print("  slow corner, the smaller at the fast corner). TIMINGCHECK is read but never checked, and the")
     print("  models' $setuphold never drive their notifiers, so the bench itself checks setup, hold and")
     print("  width of every scan flop, lockup and select latch with the SDF limits and exact wire delays.")
+    print("  The flop models sample at the clock edge without its wire delay, which is in CLK to Q, so")
+    print("  each scan flop's D, SCD and SCE pins get a transport delay of their wire delay less the")
+    print("  clock's, where that is positive; the order check below reports any case this leaves.")
+    if "late" in figures:
+        print(f"  Data pins delayed so: {figures['late']}")
     print("  The kit models run from a copy at 1 ps, since at their own 10 ps every delay is rounded.")
     print("  The memories are a stub with outputs at zero, because their clocks are gated off in scan.")
     if "folded" in figures:
@@ -986,7 +1032,7 @@ def report(figures):
                   f"{values[2]:6.3f} to {values[3]:6.3f}      {values[4]:6.3f} to {values[5]:6.3f}  "
                   f"{values[6]:8.3f} ns     {margin:6.3f}")
     if figures.get("enable"):
-        print("\n  scan_enable changes (point, cycle, ns after scan_clk rises, ns after the last group 3 edge):")
+        print("\n  scan_enable changes (point, cycle, ns after the cycle's rising edge of scan_clk, ns after the last group 3 edge):")
         for point, cycle, offset, after in figures["enable"]:
             print(f"    {point:10} cycle {cycle:>5}  {offset:>7} ns  {after:>7} ns")
     if figures.get("tree"):
@@ -1040,7 +1086,11 @@ def main():
     parser.add_argument("--variants", type=int, default=3,
                         help="scan_enable changes at the window's opening, midway and close: 1 to 3 of them")
     parser.add_argument("--window", default="22.0,24.0",
-                        help="scan_enable window at the pin, ns after the rising edge of scan_clk")
+                        help="window of the rise of scan_enable in the capture cycle, at the pin, "
+                        "ns after the capture edge of scan_clk")
+    parser.add_argument("--fall-window", default="24.0,49.0",
+                        help="window of the fall of scan_enable ahead of a capture, at the pin, ns after the "
+                        "last rising shift edge, in the period in which scan_clk is held low")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--reuse", action="store_true", help="reuse an export newer than the database")
@@ -1077,6 +1127,12 @@ def main_checked(args):
         args.window = []
     if len(args.window) != 2 or not 12.5 < args.window[0] <= args.window[1] < 25.0:
         raise Failure("--window must be two times between 12.5 and 25 ns")
+    try:
+        args.fall_window = [float(value) for value in args.fall_window.split(",")]
+    except ValueError:
+        args.fall_window = []
+    if len(args.fall_window) != 2 or not 12.5 < args.fall_window[0] <= args.fall_window[1] < 50.0:
+        raise Failure("--fall-window must be two times between 12.5 and 50 ns")
     corners = args.corners.split(",")
     if any(corner not in FIELDS for corner in corners):
         raise Failure(f"unknown corner in {args.corners}")

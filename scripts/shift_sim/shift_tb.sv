@@ -2,6 +2,18 @@
 
 `timescale 1ns/1ps
 
+// Transport delay ahead of a scan flop's data pin (see data_delays in
+// shift_sim.py): every change passes, however short.
+module shift_late #(
+  parameter real DELAY = 0.0
+) (
+  input a,
+  output reg y
+);
+  always @(a)
+    y <= #(DELAY) a;
+endmodule
+
 // Icarus runs no timing checks, so each scan flop carries its own, with the
 // SDF limits. Pin times include the wire delay into the pin, which the SDF
 // writer folded into the cell's paths.
@@ -639,8 +651,11 @@ module shift_tb;
     end
   end
 
-  // scan_enable falls in the cycle before each capture and rises in the
-  // capture cycle, at the opening of its window, midway or at its close
+  // scan_enable falls in the period in which scan_clk is held low ahead of
+  // each capture (the last shift cycle, stretched by one period), and rises
+  // in the capture cycle, each at the opening of its window, midway or at
+  // its close. The fall window opens after the delayed group 3 edge of the
+  // last shift cycle; in the capture cycle the delay is bypassed.
   integer variant;
   initial begin : g_enable
     for (variant = 0; variant < VARIANTS; variant = variant + 1) begin
@@ -654,11 +669,18 @@ module shift_tb;
   task enable_point(input integer point, input reg value);
     real moment;
     begin
-      case (point)
-        0: moment = ENABLE_OPEN;
-        1: moment = (ENABLE_OPEN + ENABLE_CLOSE) / 2.0;
-        default: moment = ENABLE_CLOSE;
-      endcase
+      if (value)
+        case (point)
+          0: moment = ENABLE_OPEN;
+          1: moment = (ENABLE_OPEN + ENABLE_CLOSE) / 2.0;
+          default: moment = ENABLE_CLOSE;
+        endcase
+      else
+        case (point)
+          0: moment = FALL_OPEN;
+          1: moment = (FALL_OPEN + FALL_CLOSE) / 2.0;
+          default: moment = FALL_CLOSE;
+        endcase
       wait_until(cycle_start(cycle) + moment);
       if (rises[3] < group_size[3])
         fail(13, $sformatf("%0d of %0d group 3 registers have their edge when scan_enable changes", rises[3],
