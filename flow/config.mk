@@ -117,17 +117,14 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # routed nets whose drivers were sized on global routing estimates.
 # flow/eco.tcl times the routed design on its own extraction, scaled as
 # sign-off scales it, repairs design rules, setup and hold with the clock
-# nets held, places only the new and resized cells, and routes the whole
-# design again (see the script's head for why not only the changed nets).
-# On run r16 it took setup to -1.90 ns, but an extraction in its own
-# session dropped the second route's minimum area patches (19,668 faults);
-# it now extracts in a process of its own. Run once on run r17's route it
-# met hold but took setup from -0.68 to -0.93 ns, because the whole design
-# is routed again and other nets come out long, so it stays off and the
-# fill runs on the route stage's database. The route stage clears
+# nets held, places only the new and resized cells, routes the changed nets
+# globally while the others keep their guides, and routes the whole design
+# again in detail along the guides (see the script's head for the three
+# ways tried). On run r17's route it took sign-off setup from -0.679 to
+# about -0.28 ns and met hold (run r18). The route stage clears
 # HOLD_SLACK_MARGIN, the placement padding and the routing hooks, so they
 # are passed under names of their own.
-# export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_SLACK_MARGIN = 0.1
 export ECO_CELL_PAD_IN_SITES = 1
 export ECO_ROUTE_LAYERS_TCL = $(FASTROUTE_TCL)

@@ -1,35 +1,41 @@
 # Repair after detailed routing
 
-# The round times the routed design on its own extraction, repairs design
-# rules, setup and hold, places the new and resized cells and routes the
-# whole design again. Two faults of the tools shape it (run r16):
-# - repair_timing rebuffers a net along its global route. A database read
-#   from a file has none, and global routing skips every net that has
-#   wires, so every rebuffering failed (RSZ-0075 "makeBufferedNet failed",
-#   1,001 times) and repair only resized cells. The round therefore removes
-#   the wires once the extraction is read and routes the design globally
-#   before repair.
-# - detailed_route in a new session routes again every net that has guides,
-#   and the routed database keeps the guides of 64,814 of its 64,819 nets.
-#   Run on the routed wires, its first pass assigned tracks to all 440,000
-#   guides and counted 458,109 violations against old wires whose minimum
-#   area patches an extraction in the same session had dropped (see
-#   eco_extract). With the extraction in a process of its own, the guides
-#   cleared and only the changed nets routed (3,160 nets, congestion
-#   allowed, run r15's route), detailed routing still stood at 945 Metal2
-#   shorts and spacing faults after 16 passes and was stopped (run r17's
-#   record). The whole design is therefore routed again on new guides.
+# The round times the routed design on its own extraction, scaled as
+# sign-off scales it, repairs design rules, setup and hold with the clock
+# nets held, places only the new and resized cells, routes the changed nets
+# globally while every other net keeps its global route, and then routes
+# the whole design again in detail along those guides.
+#
+# Extraction runs in a process of its own, on the routed database as the
+# route stage wrote it. In the session that routes, extract_parasitics
+# rewrites every wire into its own order and drops the patches that
+# detailed routing adds for minimum area: on run r15's route, 89,290 patch
+# rectangles in the written DEF became 0. That was the cause of the
+# minimum area faults of run r16 (its round extracted again after its
+# second route, 19,668 faults in sign-off's routing check), and, in the
+# round tried on run r15, of the non-orthogonal wires that stopped detailed
+# routing (DRT-1010) and of the 458,109 violations that it counted against
+# the old wires.
+#
+# Repair rebuffers along Steiner trees: a database read from a file has no
+# global routes, and with global routing parasitics every rebuffering failed
+# on run r15 (RSZ-0075). Nets that repair leaves alone keep the extraction.
+#
+# Three ways of routing after repair were tried on run r17's route. A new
+# global route of the whole design and a detailed route of everything
+# (run r17's record) met hold but left setup at -0.932 ns, because other
+# nets came out longer on their new global routes. Routing only the
+# changed nets among the kept wires stood at 485 Metal2 shorts after 14
+# passes, and ripping up the nets of those shorts and routing them again
+# left 524. The round therefore keeps every unchanged net's guides, which
+# global routing leaves alone, and routes all nets again in detail along
+# them: on run r17's route that gave the same setup after routing as
+# sign-off read (-0.328 ns), hold met, and no routing fault.
 
 # Extract a database in a process of its own and read the result for both
-# corners. In the session that routes, extract_parasitics rewrites every
-# wire into its own order and drops the patches that detailed routing adds
-# for minimum area: on run r15's route, the 89,290 patch rectangles of the
-# written DEF became 0. That was the cause of run r16's 19,668 minimum area
-# faults, since this round extracted again after its second route and the
-# fill stage wrote the rewritten wires. Sign-off scales the extracted
-# capacitance by 1.12 at the slow corner and by 0.88 at the fast one,
-# through the SPEF's capacitance unit, and run r15 read setup 0.77 ns better
-# without it. Each corner reads a copy with the same unit.
+# corners. Sign-off scales the extracted capacitance by 1.12 at the slow
+# corner and by 0.88 at the fast one, through the SPEF's capacitance unit,
+# and each corner reads a copy with the same unit.
 proc eco_extract { odb } {
   set spef $::env(RESULTS_DIR)/5_3_eco.spef
   set script $::env(RESULTS_DIR)/5_3_eco_extract.tcl
@@ -51,35 +57,8 @@ proc eco_extract { odb } {
     if { [catch { exec grep -c "^\\*C_UNIT $unit PF\$" $copy }] } {
       utl::error FLW 986 "No capacitance unit to scale in $spef."
     }
+    read_spef -corner $corner $copy
   }
-  eco_read_extraction
-}
-
-proc eco_read_extraction { } {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_$corner.spef
-  }
-}
-
-# Scale the kit's layer capacitance for global routing estimates by the same
-# factors, at each corner
-proc eco_scale_layers { } {
-  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set text [read $stream]
-  close $stream
-  set count 0
-  foreach {line layer resistance capacitance} [regexp -all -inline -line \
-      {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $text] {
-    foreach corner {slow fast} unit {1.12 0.88} {
-      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-        -capacitance [expr { $capacitance * $unit }]
-    }
-    incr count
-  }
-  if { $count == 0 } {
-    utl::error FLW 987 "No layer resistance and capacitance in $::env(PLATFORM_DIR)/setRC.tcl."
-  }
-  puts "ECO: capacitance of $count layers scaled for global routing estimates"
 }
 
 # Print slack and design rule figures in a fixed form
@@ -143,7 +122,7 @@ foreach name {ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL E
   }
 }
 
-# Timing before repair
+# Timing before repair, on the routed database that this stage read
 puts "ECO: extracting the routed design"
 eco_extract $::env(RESULTS_DIR)/5_2_route.odb
 set_propagated_clock [all_clocks]
@@ -196,8 +175,99 @@ proc eco_legalize { block placed } {
   check_placement -verbose
 }
 
-# Remove every signal wire
-# The extraction read above stays on every net that repair leaves alone.
+# Repair design rules, then timing. Margins of 10% on slew and capacitance
+# and 0.1 ns on setup leave room for the new routes. The transition bound of
+# global routing holds here too, since the kit's 2.5 ns lets small cells
+# drive long wires. Repair runs outside incremental global routing: inside
+# it, repair_timing stopped with GRT-0703 (no segment at a pin) on run r15's
+# route, and with GRT-0228 (edge usage 65535) in the round of run r16.
+source $::env(ECO_ROUTE_LAYERS_TCL)
+est::set_parasitics_src placement
+log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Hold from scan_enable is left to scripts/check_scan_enable.tcl, which
+# times the pin's window with the real stagger step at both corners and
+# passed hold on run r17. The flow's constraints give the pin an earliest
+# change 2.0 ns after the falling edge because they bypass the step, and
+# with that, hold repair here put a 1.34 ns delay cell at the pin, in front
+# of every scan flop's SCE, and setup from the pin fell from -0.062 to
+# -0.346 ns (run r17's route).
+set_false_path -hold -from [get_ports scan_enable]
+# The margin covers the difference between the estimates that repair reads
+# on the changed nets and their detailed routes: with 0.15 ns, the sweep
+# paths came out 0.33 to 0.48 ns worse after routing than repair had them.
+log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+eco_legalize $block $placed
+global_connect
+
+# Remove the wires of every net whose pins changed or moved
+set after [eco_net_pins]
+set changed 0
+set changed_nets {}
+set removed 0
+set touched_clocks {}
+dict for {name pins} $after {
+  if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
+    continue
+  }
+  incr changed
+  lappend changed_nets [$block findNet $name]
+  if { $name in $clock_nets } {
+    lappend touched_clocks $name
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "ECO: $changed nets changed or added, wires of $removed removed"
+if { [llength $touched_clocks] } {
+  utl::error FLW 982 "Repair changed [llength $touched_clocks] clock nets, first [lindex $touched_clocks 0]."
+}
+foreach net $marked {
+  $net setDoNotTouch 0
+}
+
+eco_report repaired
+
+# Route the changed nets globally, and keep the global routes of the others
+# The routed database keeps the guides of every net. Global routing skips
+# every net that has wires and leaves its guides as they are (seen on run
+# r17's route), so it routes here only the changed nets, whose wires were
+# removed above. Global routing counts the kept wires as used, so the layer
+# adjustments that stand for detailed routing's losses are left out.
+foreach net $changed_nets {
+  $net clearGuides
+}
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+if { [catch { log_cmd global_route -congestion_iterations 50 \
+    -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt } message] } {
+  utl::warn FLW 992 "Global routing of the changed nets overflowed ($message); routed again with congestion allowed."
+  log_cmd global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+}
+set unguided 0
+foreach net $changed_nets {
+  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unguided
+  }
+}
+if { $unguided > 0 } {
+  utl::error FLW 989 "$unguided of the $changed changed nets have no guides."
+}
+
+# Route every net again in detail, along its guides
+# Detailed routing in a new session cannot move kept wires: with only the
+# changed nets routed among them, it stood at 485 Metal2 shorts after 14
+# passes on run r17's route, mostly where a new or resized cell lay under a
+# kept wire, and ripping up the nets named in the shorts and routing them
+# again left 524. Every signal wire is therefore removed and the whole design
+# routed again in detail, each unchanged net along its own guides, so that
+# its route stays close to the one whose extraction repair read.
 set destroyed 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
@@ -209,74 +279,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "ECO: wires of $destroyed nets removed"
-
-# Route globally, so that repair can rebuffer along the routes
-set_max_transition 1.5 [current_design]
-source $::env(ECO_ROUTE_LAYERS_TCL)
-source $::env(ECO_ROUTE_ADJUST_TCL)
-# Access points first, as the global route stage has them. With 30
-# iterations and no access points, 10 overflows were left on Metal2, Metal3
-# and Metal5 (run r16). Congestion is not allowed: with -allow_congestion
-# the antenna repair's routes marked the guides congested, and the
-# detailed route after it stopped (DRT-0352) with the first route done.
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd pin_access {*}$access_args
-log_cmd global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt \
-  -verbose
-# Read the extraction again, which the global route replaced with its own
-# estimates (setup -4.254 ns against -3.739 ns on run r16). Repair estimates
-# only the nets that it changes.
-eco_scale_layers
-est::set_parasitics_src global_routing
-eco_read_extraction
-eco_report routed_globally
-
-# Repair design rules, then timing
-# Margins of 10% on slew and capacitance and 0.1 ns on setup leave room for
-# the new routes. The transition bound of global routing holds here too,
-# since the kit's 2.5 ns lets small cells drive long wires. Repair runs
-# outside incremental routing, as in the global route stage: inside it,
-# repair_timing stopped with GRT-0228 (edge usage 65535). The new cells are
-# placed before each incremental route: left where repair put them, they
-# piled up in the sweep engine and the route stayed in maze routing for
-# over ten minutes.
-log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
-global_route -start_incremental
-eco_legalize $block $placed
-global_route -end_incremental
-log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
-global_route -start_incremental
-eco_legalize $block $placed
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion_repaired.rpt
-
-# Release the clock nets
-foreach net $marked {
-  $net setDoNotTouch 0
-}
-
-# Check that the clock nets kept their pins
-set after [eco_net_pins]
-set changed 0
-set touched_clocks {}
-dict for {name pins} $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    incr changed
-    if { $name in $clock_nets } {
-      lappend touched_clocks $name
-    }
-  }
-}
-puts "ECO: $changed nets changed or added"
-if { [llength $touched_clocks] } {
-  utl::error FLW 982 "Repair changed [llength $touched_clocks] clock nets, first [lindex $touched_clocks 0]."
-}
-eco_report repaired
+puts "ECO: wires of $destroyed more nets removed"
 
 # Route with the stage's own arguments
 set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
@@ -311,8 +314,8 @@ global_connect
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
 puts "ECO antennas: $antennas nets after $rounds rounds"
 
-# Timing after repair
-puts "ECO: extracting the repaired design"
+# Timing after repair, on an extraction of the routed result made in a
+# process of its own
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
 eco_extract $::env(RESULTS_DIR)/5_3_eco_routed.odb
 eco_report after
