@@ -522,6 +522,17 @@ were tried first and diverged with the memories in the core. The flow's
 wire estimates carry sign-off's capacitance scaling of 1.12 at the slow
 corner and 0.88 at the fast one from placement on (``flow/parasitics.tcl``).
 
+After detailed routing, a repair round (``flow/eco.tcl``, before the fill)
+times the routed design on its own extraction with the same scaling,
+repairs design rules, setup and hold with the clock nets held, places only
+the new and resized cells, routes the changed nets globally while every
+other net keeps its global route, and routes the whole design again in
+detail along those routes, so that unchanged nets come back on their own
+paths. Routing only the changed nets among the kept wires left Metal2
+shorts under the new cells, and a new global route of the whole design
+lengthened other nets (run r18's record). On run r17's route the round
+took setup from -0.679 to -0.280 ns and met hold (run r18).
+
 Power
 -----
 
