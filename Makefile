@@ -295,24 +295,32 @@ layout-image:
 
 # The whole sign-off: the flow to GDS, the sign-off command on every check,
 # mode and corner, and the project's own checks. Every step runs even when
-# one before it fails. The project's checks of the tree and the stagger read
-# the sign-off run's own extraction at each corner.
+# one before it fails. The sign-off command runs in the background (its
+# output in $(SIGNOFF_OUT).log, printed when it ends) while the checks that
+# read only the flow's results run one after another beside it; the checks
+# of the tree, the stagger and the scan_enable window then read the sign-off
+# run's own extraction at each corner.
 SIGNOFF_OUT ?= build/signoff/full
 # Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
 signoff: finish
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	@status=0; mkdir -p $(dir $(SIGNOFF_OUT)); rm -f $(SIGNOFF_OUT).log; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & pid=$$!; \
+	for check in "check-floorplan PLACED=$(RESULTS)/3_place.odb" "check-chains PLACED=$(ROUTED)" \
+	  "check-hold-area" xcheck xcheck-netlist "check-ir IR_ODB=$(ROUTED) IR_SPEF=$(ROUTED_SPEF)" gatesim-final \
+	  shift-sim; do \
+	  if $(MAKE) --no-print-directory $$check; then echo "signoff: PASS $$check"; \
+	  else echo "signoff: FAIL $$check"; status=1; fi; \
+	done; \
+	if wait $$pid; then echo "signoff: PASS signoff run"; else echo "signoff: FAIL signoff run"; status=1; fi; \
+	cat $(SIGNOFF_OUT).log; \
 	slow=$$(ls $(CURDIR)/$(SIGNOFF_OUT)/parasitics/*slow*.spef 2>/dev/null | head -1); \
 	fast=$$(ls $(CURDIR)/$(SIGNOFF_OUT)/parasitics/*fast*.spef 2>/dev/null | head -1); \
 	if [ -z "$$slow" ] || [ -z "$$fast" ]; then \
-	  echo "signoff: no parasitics from the sign-off run, the tree and stagger checks read 6_final.spef"; \
-	  slow=$(ROUTED_SPEF); fast=$(ROUTED_SPEF); fi; \
-	for check in "check-floorplan PLACED=$(RESULTS)/3_place.odb" "check-chains PLACED=$(ROUTED)" \
-	  "check-clock-tree ROUTED_SPEF=$$slow" "check-hold-area" \
-	  "stagger-routed STAGGER_SPEF_SLOW=$$slow STAGGER_SPEF_FAST=$$fast" xcheck xcheck-netlist \
-	  "check-ir IR_ODB=$(ROUTED) IR_SPEF=$(ROUTED_SPEF)" gatesim-final \
-	  "check-scan-enable SCAN_ENABLE_SPEF_SLOW=$$slow SCAN_ENABLE_SPEF_FAST=$$fast" shift-sim; do \
+	  echo "signoff: FAIL no parasitics from the sign-off run, the tree, stagger and scan_enable checks read 6_final.spef"; \
+	  status=1; slow=$(ROUTED_SPEF); fast=$(ROUTED_SPEF); fi; \
+	for check in "check-clock-tree ROUTED_SPEF=$$slow" "stagger-routed STAGGER_SPEF_SLOW=$$slow STAGGER_SPEF_FAST=$$fast" \
+	  "check-scan-enable SCAN_ENABLE_SPEF_SLOW=$$slow SCAN_ENABLE_SPEF_FAST=$$fast"; do \
 	  if $(MAKE) --no-print-directory $$check; then echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check"; status=1; fi; \
 	done; \

@@ -121,10 +121,12 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # globally while the others keep their guides, and routes the whole design
 # again in detail along the guides (see the script's head for the three
 # ways tried). On run r17's route it took sign-off setup from -0.679 to
-# about -0.28 ns and met hold (run r18). The route stage clears
-# HOLD_SLACK_MARGIN, the placement padding and the routing hooks, so they
-# are passed under names of their own.
+# about -0.28 ns and met hold (run r18). Up to ECO_ROUNDS rounds run, each
+# on the result of the one before, and they stop once timing is met. The
+# route stage clears HOLD_SLACK_MARGIN, the placement padding and the
+# routing hooks, so they are passed under names of their own.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_ROUNDS = 2
 export ECO_HOLD_SLACK_MARGIN = 0.1
 export ECO_CELL_PAD_IN_SITES = 1
 export ECO_ROUTE_LAYERS_TCL = $(FASTROUTE_TCL)

@@ -31,6 +31,14 @@
 # global routing leaves alone, and routes all nets again in detail along
 # them: on run r17's route that gave the same setup after routing as
 # sign-off read (-0.328 ns), hold met, and no routing fault.
+#
+# The round runs up to ECO_ROUNDS times, each on the extraction of the
+# database that the round before wrote, and stops early when setup and hold
+# are met at both corners with no antenna net. One round on run r17's route
+# left -0.280 ns over 12 endpoints and one antenna net (run r18); a second
+# round on that result, run in a stage of its own at four threads, left
+# -0.145 ns over 2 endpoints, hold met and no antenna net, on its own
+# extraction.
 
 # Extract a database in a process of its own and read the result for both
 # corners. Sign-off scales the extracted capacitance by 1.12 at the slow
@@ -63,6 +71,7 @@ proc eco_extract { odb } {
 
 # Print slack and design rule figures in a fixed form
 proc eco_report { when } {
+  set met 1
   foreach {scene delay check} {slow max setup fast min hold slow min hold fast max setup} {
     # Read each search's paths before the next one, which frees them
     set worst [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack]
@@ -82,6 +91,9 @@ proc eco_report { when } {
         dict set failing $endpoint $slack
       }
     }
+    if { $worst < 0.0 } {
+      set met 0
+    }
     set total [::tcl::mathop::+ 0.0 {*}[dict values $failing]]
     puts [format "ECO %s %s %s: worst %.3f ns, tns %.3f ns, endpoints %d" $when $check $scene \
       $worst $total [dict size $failing]]
@@ -90,9 +102,10 @@ proc eco_report { when } {
 
   # The fanout count crashes unless a fanout report ran first
   report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow \
-    > $::env(REPORTS_DIR)/5_3_eco_${when}_drv.rpt
+    > $::env(REPORTS_DIR)/5_3_eco_[string map {" " _} $when]_drv.rpt
   puts [format "ECO %s design rules slow: slew %d, capacitance %d, fanout %d" $when \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  return $met
 }
 
 # Pins of every signal and clock net, with their cells' masters and places
@@ -114,44 +127,11 @@ proc eco_net_pins { } {
 }
 
 set block [ord::get_db_block]
-foreach name {ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
+foreach name {ECO_ROUNDS ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
     MAX_REPAIR_ANTENNAS_ITER_DRT OPENROAD_EXE NUM_CORES} {
   if { ![env_var_exists_and_non_empty $name] } {
     utl::error FLW 981 "$name is not set. The route stage clears HOLD_SLACK_MARGIN, the placement\
       padding and the routing hooks, so the flow settings pass them under names of their own."
-  }
-}
-
-# Timing before repair, on the routed database that this stage read
-puts "ECO: extracting the routed design"
-eco_extract $::env(RESULTS_DIR)/5_2_route.odb
-set_propagated_clock [all_clocks]
-eco_report before
-
-# Keep the clock tree
-# Mark the clock nets dont_touch and bar the registers, latches and clock
-# gates from resizing. Marking the cells themselves dont_touch is not
-# possible, because repair then stops (RSZ-3006) at a clock gate's enable or
-# a register's D pin that it has to buffer. The clock nets are compared after
-# repair.
-set clock_nets [lmap net [sta::find_all_clk_nets] { $net getName }]
-set marked {}
-foreach name $clock_nets {
-  set net [$block findNet $name]
-  if { ![$net isDoNotTouch] } {
-    $net setDoNotTouch 1
-    lappend marked $net
-  }
-}
-set_dont_use [get_lib_cells {*/sg13g2_*df* */sg13g2_dlh* */sg13g2_dll* */sg13g2_*lgcp*}]
-puts "ECO: [llength $clock_nets] clock nets held, [llength $marked] marked dont_touch"
-
-# Record the placement and pins before repair
-set before [eco_net_pins]
-set placed [dict create]
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" } {
-    dict set placed [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -175,178 +155,224 @@ proc eco_legalize { block placed } {
   check_placement -verbose
 }
 
-# Repair design rules, then timing. Margins of 10% on slew and capacitance
-# and 0.1 ns on setup leave room for the new routes. The transition bound of
-# global routing holds here too, since the kit's 2.5 ns lets small cells
-# drive long wires. Repair runs outside incremental global routing: inside
-# it, repair_timing stopped with GRT-0703 (no segment at a pin) on run r15's
-# route, and with GRT-0228 (edge usage 65535) in the round of run r16.
-source $::env(ECO_ROUTE_LAYERS_TCL)
-est::set_parasitics_src placement
-log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
-# Hold from scan_enable is left to scripts/check_scan_enable.tcl, which
-# times the pin's window with the real stagger step at both corners and
-# passed hold on run r17. The flow's constraints give the pin an earliest
-# change 2.0 ns after the falling edge because they bypass the step, and
-# with that, hold repair here put a 1.34 ns delay cell at the pin, in front
-# of every scan flop's SCE, and setup from the pin fell from -0.062 to
-# -0.346 ns (run r17's route).
-set_false_path -hold -from [get_ports scan_enable]
-# The margin covers the difference between the estimates that repair reads
-# on the changed nets and their detailed routes: with 0.15 ns, the sweep
-# paths came out 0.33 to 0.48 ns worse after routing than repair had them.
-log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
-eco_legalize $block $placed
-global_connect
+# The rounds
+if { ![string is integer -strict $::env(ECO_ROUNDS)] || $::env(ECO_ROUNDS) < 1 } {
+  utl::error FLW 979 "ECO_ROUNDS is $::env(ECO_ROUNDS), not a count of one or more."
+}
+set eco_input $::env(RESULTS_DIR)/5_2_route.odb
+for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } {
+  # Timing before repair, on the routed database that this stage read or
+  # that the round before wrote
+  puts "ECO round $eco_round: extracting $eco_input"
+  eco_extract $eco_input
+  set_propagated_clock [all_clocks]
+  eco_report "round $eco_round before"
 
-# Remove the wires of every net whose pins changed or moved
-set after [eco_net_pins]
-set changed 0
-set changed_nets {}
-set removed 0
-set touched_clocks {}
-dict for {name pins} $after {
-  if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
-    continue
+  # Keep the clock tree
+  # Mark the clock nets dont_touch and bar the registers, latches and clock
+  # gates from resizing. Marking the cells themselves dont_touch is not
+  # possible, because repair then stops (RSZ-3006) at a clock gate's enable or
+  # a register's D pin that it has to buffer. The clock nets are compared after
+  # repair.
+  set clock_nets [lmap net [sta::find_all_clk_nets] { $net getName }]
+  set marked {}
+  foreach name $clock_nets {
+    set net [$block findNet $name]
+    if { ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend marked $net
+    }
   }
-  incr changed
-  lappend changed_nets [$block findNet $name]
-  if { $name in $clock_nets } {
-    lappend touched_clocks $name
+  set_dont_use [get_lib_cells {*/sg13g2_*df* */sg13g2_dlh* */sg13g2_dll* */sg13g2_*lgcp*}]
+  puts "ECO: [llength $clock_nets] clock nets held, [llength $marked] marked dont_touch"
+
+  # Record the placement and pins before repair
+  set before [eco_net_pins]
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      dict set placed [$inst getName] [[$inst getMaster] getName]
+    }
   }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr removed
+
+  # Repair design rules, then timing. Margins of 10% on slew and capacitance
+  # and 0.1 ns on setup leave room for the new routes. The transition bound of
+  # global routing holds here too, since the kit's 2.5 ns lets small cells
+  # drive long wires. Repair runs outside incremental global routing: inside
+  # it, repair_timing stopped with GRT-0703 (no segment at a pin) on run r15's
+  # route, and with GRT-0228 (edge usage 65535) in the round of run r16.
+  source $::env(ECO_ROUTE_LAYERS_TCL)
+  est::set_parasitics_src placement
+  log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+  # Hold from scan_enable is left to scripts/check_scan_enable.tcl, which
+  # times the pin's window with the real stagger step at both corners and
+  # passed hold on run r17. The flow's constraints give the pin an earliest
+  # change 2.0 ns after the falling edge because they bypass the step, and
+  # with that, hold repair here put a 1.34 ns delay cell at the pin, in front
+  # of every scan flop's SCE, and setup from the pin fell from -0.062 to
+  # -0.346 ns (run r17's route).
+  set_false_path -hold -from [get_ports scan_enable]
+  # The margin covers the difference between the estimates that repair reads
+  # on the changed nets and their detailed routes: with 0.15 ns, the sweep
+  # paths came out 0.33 to 0.48 ns worse after routing than repair had them.
+  log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+  eco_legalize $block $placed
+  global_connect
+
+  # Remove the wires of every net whose pins changed or moved
+  set after [eco_net_pins]
+  set changed 0
+  set changed_nets {}
+  set removed 0
+  set touched_clocks {}
+  dict for {name pins} $after {
+    if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
+      continue
+    }
+    incr changed
+    lappend changed_nets [$block findNet $name]
+    if { $name in $clock_nets } {
+      lappend touched_clocks $name
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
   }
-}
-puts "ECO: $changed nets changed or added, wires of $removed removed"
-if { [llength $touched_clocks] } {
-  utl::error FLW 982 "Repair changed [llength $touched_clocks] clock nets, first [lindex $touched_clocks 0]."
-}
-foreach net $marked {
-  $net setDoNotTouch 0
-}
-
-eco_report repaired
-
-# Route the changed nets globally, and keep the global routes of the others
-# The routed database keeps the guides of every net. Global routing skips
-# every net that has wires and leaves its guides as they are (seen on run
-# r17's route), so it routes here only the changed nets, whose wires were
-# removed above. Global routing counts the kept wires as used, so the layer
-# adjustments that stand for detailed routing's losses are left out.
-foreach net $changed_nets {
-  $net clearGuides
-}
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0.0
-}
-if { [catch { log_cmd global_route -congestion_iterations 50 \
-    -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt } message] } {
-  utl::warn FLW 992 "Global routing of the changed nets overflowed ($message); routed again with congestion allowed."
-  log_cmd global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
-}
-set unguided 0
-foreach net $changed_nets {
-  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    incr unguided
+  puts "ECO: $changed nets changed or added, wires of $removed removed"
+  if { [llength $touched_clocks] } {
+    utl::error FLW 982 "Repair changed [llength $touched_clocks] clock nets, first [lindex $touched_clocks 0]."
   }
-}
-if { $unguided > 0 } {
-  utl::error FLW 989 "$unguided of the $changed changed nets have no guides."
-}
-
-# Route every net again in detail, along its guides
-# Detailed routing in a new session cannot move kept wires: with only the
-# changed nets routed among them, it stood at 485 Metal2 shorts after 14
-# passes on run r17's route, mostly where a new or resized cell lay under a
-# kept wire, and ripping up the nets named in the shorts and routing them
-# again left 524. Every signal wire is therefore removed and the whole design
-# routed again in detail, each unchanged net along its own guides, so that
-# its route stays close to the one whose extraction repair read.
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
+  foreach net $marked {
+    $net setDoNotTouch 0
   }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
+
+  eco_report "round $eco_round repaired"
+
+  # Route the changed nets globally, and keep the global routes of the others
+  # The routed database keeps the guides of every net. Global routing skips
+  # every net that has wires and leaves its guides as they are (seen on run
+  # r17's route), so it routes here only the changed nets, whose wires were
+  # removed above. Global routing counts the kept wires as used, so the layer
+  # adjustments that stand for detailed routing's losses are left out.
+  foreach net $changed_nets {
+    $net clearGuides
   }
-}
-puts "ECO: wires of $destroyed more nets removed"
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
+  if { [catch { log_cmd global_route -congestion_iterations 50 \
+      -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion_round$eco_round.rpt } message] } {
+    utl::warn FLW 992 "Global routing of the changed nets overflowed ($message); routed again with congestion allowed."
+    log_cmd global_route -congestion_iterations 50 -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion_round$eco_round.rpt
+  }
+  set unguided 0
+  foreach net $changed_nets {
+    if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr unguided
+    }
+  }
+  if { $unguided > 0 } {
+    utl::error FLW 989 "$unguided of the $changed changed nets have no guides."
+  }
 
-# Route with the stage's own arguments
-set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-file delete $drc_report
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -drc_report_iter_step 5
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-}
-set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
-log_cmd detailed_route {*}$route_args
+  # Route every net again in detail, along its guides
+  # Detailed routing in a new session cannot move kept wires: with only the
+  # changed nets routed among them, it stood at 485 Metal2 shorts after 14
+  # passes on run r17's route, mostly where a new or resized cell lay under a
+  # kept wire, and ripping up the nets named in the shorts and routing them
+  # again left 524. Every signal wire is therefore removed and the whole design
+  # routed again in detail, each unchanged net along its own guides, so that
+  # its route stays close to the one whose extraction repair read.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO: wires of $destroyed more nets removed"
 
-# Repair antennas
-set rounds 1
-if { [repair_antennas] } {
-  detailed_route {*}$route_args
-}
-while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-global_connect
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
-puts "ECO antennas: $antennas nets after $rounds rounds"
+  # Route with the stage's own arguments
+  set drc_report $::env(REPORTS_DIR)/5_3_eco_drc_round$eco_round.rpt
+  file delete $drc_report
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_args -verbose 1 -drc_report_iter_step 5
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
+    set route_args $::env(DETAILED_ROUTE_ARGS)
+  }
+  set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
+  log_cmd detailed_route {*}$route_args
 
-# Timing after repair, on an extraction of the routed result made in a
-# process of its own
-orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
-eco_extract $::env(RESULTS_DIR)/5_3_eco_routed.odb
-eco_report after
-report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} \
-  -digits 3 > $::env(REPORTS_DIR)/5_3_eco_setup.rpt
-report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3 \
-  > $::env(REPORTS_DIR)/5_3_eco_hold.rpt
+  # Repair antennas
+  set rounds 1
+  if { [repair_antennas] } {
+    detailed_route {*}$route_args
+  }
+  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  global_connect
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_round$eco_round.log]
+  puts "ECO round $eco_round antennas: $antennas nets after $rounds rounds"
 
-# Judge the routing
-# The report is read rather than the router's count, because a stale or
-# missing report must not pass.
-if { ![file exists $drc_report] } {
-  puts "eco: FAIL"
-  utl::error FLW 983 "Detailed routing wrote no report at $drc_report."
-}
-set stream [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $stream]]
-close $stream
-puts "ECO detailed route: $violations violations"
-set routed [design_is_routed -verbose]
-puts "ECO routed: [expr { $routed ? "yes" : "no" }]"
-# Unrouted nets stop the flow. Routing faults are reported and left to the
-# sign-off run's routing and DRC checks, so that a nearly clean ECO still
-# reaches GDS and sign-off.
-if { !$routed } {
-  puts "eco: FAIL"
-  utl::error FLW 984 "Detailed routing after repair left unrouted nets and $violations violations."
-}
-if { $violations > 0 } {
-  utl::warn FLW 985 "Detailed routing after repair left $violations violations, see $drc_report."
-  puts "eco: FAIL, $violations routing violations"
-} else {
-  puts "eco: PASS"
+  # Timing after repair, on an extraction of the routed result made in a
+  # process of its own
+  set eco_input $::env(RESULTS_DIR)/5_3_eco_round$eco_round.odb
+  orfs_write_db $eco_input
+  eco_extract $eco_input
+  set met [eco_report "round $eco_round after"]
+  report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} \
+    -digits 3 > $::env(REPORTS_DIR)/5_3_eco_setup_round$eco_round.rpt
+  report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3 \
+    > $::env(REPORTS_DIR)/5_3_eco_hold_round$eco_round.rpt
+
+  # Judge the routing
+  # The report is read rather than the router's count, because a stale or
+  # missing report must not pass.
+  if { ![file exists $drc_report] } {
+    puts "eco: FAIL"
+    utl::error FLW 983 "Detailed routing wrote no report at $drc_report."
+  }
+  set stream [open $drc_report]
+  set violations [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  puts "ECO round $eco_round detailed route: $violations violations"
+  set routed [design_is_routed -verbose]
+  puts "ECO round $eco_round routed: [expr { $routed ? "yes" : "no" }]"
+  # Unrouted nets stop the flow. Routing faults are reported and left to the
+  # sign-off run's routing and DRC checks, so that a nearly clean ECO still
+  # reaches GDS and sign-off.
+  if { !$routed } {
+    puts "eco: FAIL"
+    utl::error FLW 984 "Detailed routing after repair left unrouted nets and $violations violations."
+  }
+  if { $violations > 0 } {
+    utl::warn FLW 985 "Detailed routing after repair left $violations violations, see $drc_report."
+    puts "eco: FAIL, $violations routing violations in round $eco_round"
+  } else {
+    puts "eco: PASS, round $eco_round routed with no violation"
+  }
+  if { $met && $antennas == 0 && $violations == 0 } {
+    puts "ECO: setup and hold met with no antenna net after round $eco_round, no further round"
+    break
+  }
 }
