@@ -135,17 +135,21 @@ foreach name {ECO_ROUNDS ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_L
   }
 }
 
-# Place the new and resized cells, with every other cell locked
+# Place the new and resized cells, with every other cell locked, and
+# return the cells that were free
 proc eco_legalize { block placed } {
   set locked {}
+  set free {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [dict exists $placed $name] && [dict get $placed $name] == [[$inst getMaster] getName] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif { [$inst getPlacementStatus] == "PLACED" } {
+      lappend free [list $inst {*}[$inst getLocation]]
     }
   }
-  puts "ECO: [llength $locked] cells locked, [expr { [llength [$block getInsts]] - [llength $locked] }] free"
+  puts "ECO: [llength $locked] cells locked, [llength $free] free, the others fixed"
   set_placement_padding -global -left $::env(ECO_CELL_PAD_IN_SITES) -right $::env(ECO_CELL_PAD_IN_SITES)
   detailed_placement
   set_placement_padding -global -left 0 -right 0
@@ -153,6 +157,59 @@ proc eco_legalize { block placed } {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # How far legalization moved the free cells
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moves {}
+  foreach entry $free {
+    lassign $entry inst x y
+    lassign [$inst getLocation] x1 y1
+    lappend moves [list [expr { double(abs($x1 - $x) + abs($y1 - $y)) / $dbu }] [$inst getName]]
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  set far 0
+  foreach move $moves {
+    if { [lindex $move 0] > 20.0 } {
+      incr far
+    }
+  }
+  if { [llength $moves] } {
+    puts [format "ECO legalization: largest move %.1f um (%s), %d of %d free cells moved more than 20 um" \
+      {*}[lindex $moves 0] $far [llength $moves]]
+    foreach move [lrange $moves 1 4] {
+      puts [format "ECO legalization: moved %.1f um (%s)" {*}$move]
+    }
+  }
+  return [lmap entry $free { lindex $entry 0 }]
+}
+
+# Estimate again the nets of the given cells, except clock nets
+# Repair keeps its estimates up to date only while it runs: cells that
+# legalization moves afterwards keep the estimates of their places before.
+proc eco_estimate_nets { insts clock_nets } {
+  set names {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $names] {
+    if { $name in $clock_nets } {
+      continue
+    }
+    est::estimate_parasitic_net [get_nets $name]
+    incr count
+  }
+  # The timer does not see new estimates until its delays are invalidated
+  # (seen on run r19's placed database: a load pin's slew stayed at 0.298 ns
+  # after its cell moved 300 um and its net was estimated again, and read
+  # 0.663 ns, as a full estimate gives, once the delays were invalidated)
+  sta::delays_invalid
+  puts "ECO: estimates of $count nets of legalized cells made again"
 }
 
 # The rounds
@@ -217,7 +274,21 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # paths came out 0.33 to 0.48 ns worse after routing than repair had them.
   log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
-  eco_legalize $block $placed
+  set free [eco_legalize $block $placed]
+  # Legalization can move a cell far from where repair put or found it,
+  # which repair did not see. Its nets are estimated again where it stands,
+  # and design rules are repaired once more on those estimates, with only
+  # the cells that this adds left free in a second legalization.
+  eco_estimate_nets $free $clock_nets
+  set placed_again [dict create]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      dict set placed_again [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set free [eco_legalize $block $placed_again]
+  eco_estimate_nets $free $clock_nets
   global_connect
 
   # Remove the wires of every net whose pins changed or moved
