@@ -221,6 +221,15 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # Timing before repair, on the routed database that this stage read or
   # that the round before wrote
   puts "ECO round $eco_round: extracting $eco_input"
+  # A round leaves nets whose estimates are marked out of date (the
+  # antenna diodes, the legalized cells), and repair then refuses to start
+  # (EST-0104, in the second round on run r19's route). A placement
+  # estimate of every net clears that mark; the extraction read next
+  # replaces it on every net, as the report before repair shows (it equals
+  # the round before's report after).
+  if { $eco_round > 1 } {
+    estimate_parasitics -placement
+  }
   eco_extract $eco_input
   set_propagated_clock [all_clocks]
   eco_report "round $eco_round before"
