@@ -299,7 +299,10 @@ layout-image:
 # output in $(SIGNOFF_OUT).log, printed when it ends) while the checks that
 # read only the flow's results run one after another beside it; the checks
 # of the tree, the stagger and the scan_enable window then read the sign-off
-# run's own extraction at each corner.
+# run's own extraction at each corner. The checks run with ROUTED_STAGE
+# empty: ORFS's finish copies the merged GDS to 6_final.gds again on every
+# call, and in run r19 the checks made that copy while the sign-off command
+# was running.
 SIGNOFF_OUT ?= build/signoff/full
 # Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
@@ -309,7 +312,7 @@ signoff: finish
 	for check in "check-floorplan PLACED=$(RESULTS)/3_place.odb" "check-chains PLACED=$(ROUTED)" \
 	  "check-hold-area" xcheck xcheck-netlist "check-ir IR_ODB=$(ROUTED) IR_SPEF=$(ROUTED_SPEF)" gatesim-final \
 	  shift-sim; do \
-	  if $(MAKE) --no-print-directory $$check; then echo "signoff: PASS $$check"; \
+	  if $(MAKE) --no-print-directory $$check ROUTED_STAGE=; then echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check"; status=1; fi; \
 	done; \
 	if wait $$pid; then echo "signoff: PASS signoff run"; else echo "signoff: FAIL signoff run"; status=1; fi; \
@@ -321,7 +324,7 @@ signoff: finish
 	  status=1; slow=$(ROUTED_SPEF); fast=$(ROUTED_SPEF); fi; \
 	for check in "check-clock-tree ROUTED_SPEF=$$slow" "stagger-routed STAGGER_SPEF_SLOW=$$slow STAGGER_SPEF_FAST=$$fast" \
 	  "check-scan-enable SCAN_ENABLE_SPEF_SLOW=$$slow SCAN_ENABLE_SPEF_FAST=$$fast"; do \
-	  if $(MAKE) --no-print-directory $$check; then echo "signoff: PASS $$check"; \
+	  if $(MAKE) --no-print-directory $$check ROUTED_STAGE=; then echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check"; status=1; fi; \
 	done; \
 	exit $$status

@@ -530,8 +530,14 @@ other net keeps its global route, and routes the whole design again in
 detail along those routes, so that unchanged nets come back on their own
 paths. Routing only the changed nets among the kept wires left Metal2
 shorts under the new cells, and a new global route of the whole design
-lengthened other nets (run r18's record). On run r17's route the round
-took setup from -0.679 to -0.280 ns and met hold (run r18).
+lengthened other nets (run r18's record). Legalization of repair's new
+cells moves some of them far (up to 264 um on run r19), so the nets of the
+moved cells are estimated again where they stand and their design rules
+repaired once more before routing. The round runs twice, the second time
+on the extraction of the first round's result. On the route of runs r17
+and r19 one round took setup from -0.679 to about -0.3 ns and met hold,
+and the second to -0.025 ns at one endpoint, with no antenna net (run
+r19).
 
 Power
 -----

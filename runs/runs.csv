@@ -17,3 +17,4 @@ r15,2026-12-23,"commit 3be8366 (RTL of 69beb31), repair round off",GDS and whole
 r16,2026-12-23,"r15 routed database, flow of commit 9c85746 from the fill stage (repair round on)",GDS and whole sign-off,-1.903,-56.91,-0.063,0,19668,,,"repair on the routed extraction scaled as sign-off scales it (-3.739 ns before, equal to sign-off of r15), all wires removed, global route with access points (0 overflow), repair to -0.969 ns (estimate), second full route 0 faults in 17 passes, 5 antenna rounds leave 2 nets (2 h 33 min); sign-off: setup -1.903 ns (109 endpoints), hold -0.063 ns fast, shift met but -0.018 ns hold, slew 42 and capacitance 34 pins, port skew met, LVS clean, 19,668 minimum area faults that detailed routing did not report, DRC 51,443 minimum area faults; own checks: insertion 4.095 ns, skew 1.031 ns, stagger 1.772 ns fast, hold buffers 2.42%, drop 1.65%, scan_enable slow setup -0.632 ns, transition met, shift simulation fails slow and passes fast; repair round switched off again; record r16_routed_repair.rst"
 r17,2026-12-23,"commit 6a0e14d (RTL of 69beb31), repair round off",GDS and whole sign-off,-0.679,-7.923,-0.050,0,0,1089800,,"sweep control gathered in band CD before a second global placement, estimates scaled as sign-off scales capacitance; e1 (scaling alone) overflowed at global routing (12); GRT -0.218 ns (19 endpoints), 0 overflow; detailed route 0 faults, 0 antenna nets in 24 min; sign-off: routing, antenna, DRC and LVS clean, setup -0.679 ns (39 endpoints), hold -0.050 ns slow at rec3 BIST data pins, slew 32 and capacitance 35 pins, clocks met; own checks: insertion 4.100 ns, skew 1.055 ns, stagger 2.406 ns fast (met), hold buffers 1.53%, drop 1.31%, scan_enable slow setup -0.062 ns, shift simulation fails at both corners; in-session extraction found to drop minimum area patches; record r17_gathered_sweep.rst"
 r18,2026-12-23,"r17 routed database, flow of commit f80298b from the fill stage (repair round on), checks of commit 6d09f91",GDS and whole sign-off,-0.280,-1.645,0.026,0,0,1104500,,"repair round: extraction in its own process scaled as sign-off, repair with 0.4 ns setup margin and no hold repair from scan_enable, changed nets routed globally with all other nets keeping their guides, every net routed again in detail along the guides (37 min, 0 faults, 1 antenna net after 5 rounds); tries v4 (changed nets only among kept wires: 485 Metal2 shorts) and v5 (rip-up of the shorts' nets: 524) stopped, v6 (margin 0.15, hold repair at scan_enable) -0.328 ns; sign-off: setup -0.280 ns (12 endpoints), hold met, slew 19 and capacitance 10 pins, 1 antenna net, routing, DRC and LVS clean; own checks: insertion 4.134 ns, skew 1.105 ns, stagger 2.403 ns fast (met), hold buffers 2.16%, drop 1.31%, scan_enable window met at both corners, shift simulation passes at both corners; record r18_routed_repair_guides.rst"
+r19,2026-12-24,"make signoff on commit dfd6b63 in a clean clone (stages to routing from 890ef37, same inputs; RTL of 69beb31)",GDS and whole sign-off,-0.025,-0.025,0.023,0,0,1107250,,"first run built by make from a clean clone through every stage, the repair rounds, GDS, the whole signoff run and every project check; GRT -0.218 ns (19 endpoints) and routed -0.679 ns as r17; repair round run twice, the moved cells' nets estimated again after legalization (up to 264 um moves), the second round's EST-0104 fixed by a placement estimate before its extraction; round 1 -0.322 ns (10 endpoints), round 2 -0.025 ns (1 endpoint), 0 antenna nets, 0 routing faults; sign-off: setup -0.025 ns, hold met (+0.023 ns fast), slew 23 and capacitance 9 pins at the slow corner, antenna, routing, DRC and LVS clean, the stale antenna pending row the only failure; own checks: insertion 4.151 ns, skew 1.094 ns, stagger 2.413 ns fast, hold buffers 2.22%, drop 1.31%, scan_enable window and shift simulation pass; try with no legalization padding -0.709 ns at four threads, not kept; record r19_make_signoff.rst"
