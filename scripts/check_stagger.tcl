@@ -155,7 +155,11 @@ set source_edge {0 ^ 1 ^ 2 v 3 v}
 set source_time {0 0.0 1 0.0 2 12.5 3 12.5}
 
 # Sort what each root clocks into registers and other clock pins, through
-# buffers, inverters and clock gates. Latches (the lockups) are not counted.
+# buffers, inverters and clock gates. Latches (the lockups) are not counted,
+# nor the antenna diodes that routing hangs on clock nets: a diode's input
+# clocks nothing. Counted as clock pins (up to run r21), the diodes beside
+# the group root outputs gave the earliest edges of groups 0, 1 and 3, up
+# to 0.5 ns ahead of any register.
 # Note that the memory clock gates are held off in the scan modes, so no
 # memory clock pin is reached.
 set tree 0
@@ -173,7 +177,7 @@ foreach g {0 1 2 3} {
       set tree 1
     }
   }
-  set counts {register 0 other 0 latch 0 gate 0}
+  set counts {register 0 other 0 latch 0 gate 0 diode 0}
   set pins {}
   set pending [list $root]
   while { [llength $pending] } {
@@ -193,6 +197,8 @@ foreach g {0 1 2 3} {
         lappend pins $name
       } elseif { [string match sg13g2_dl* $cell_name] } {
         dict incr counts latch
+      } elseif { [string match sg13g2_antenna* $cell_name] } {
+        dict incr counts diode
       } else {
         dict incr counts other
         lappend pins $name
@@ -215,8 +221,9 @@ if { $at == "registers" } {
   puts "NOTE  without a tree each root output carries its whole group unbuffered, so its insertion is shown but not judged"
 }
 dict for {g counts} $member_counts {
-  puts [format "  group %d root clocks %d registers and %d other clock pins, through %d clock gates (%d latches not counted)" \
-    $g [dict get $counts register] [dict get $counts other] [dict get $counts gate] [dict get $counts latch]]
+  puts [format "  group %d root clocks %d registers and %d other clock pins, through %d clock gates (%d latches and %d antenna diodes not counted)" \
+    $g [dict get $counts register] [dict get $counts other] [dict get $counts gate] [dict get $counts latch] \
+    [dict get $counts diode]]
 }
 
 # Measure each group's edge, earliest and latest

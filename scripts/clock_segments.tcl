@@ -734,4 +734,30 @@ if { $sources == "none" } {
       [net_columns $net]]
   }
 }
+# Every clock gate and leaf buffer tree, by its latest sink: where it sits,
+# its pads, the arrival at its input and the range of its sinks. The trees
+# that set the insertion delay and the skew head and end the list.
+set tree_rows {}
+dict for {name first} $firsts {
+  set times [lmap sink [dict get $first sinks] { dict get $sink_times $sink }]
+  lassign [[dict get $first inst] getLocation] x y
+  lappend tree_rows [list $name [dict get $first group] [dict get $first kind] [llength [dict get $first pads]] \
+    [llength $times] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] [arrival [dict get $first input]] \
+    [tcl::mathfunc::min {*}$times] [expr { [::tcl::mathop::+ 0.0 {*}$times] / [llength $times] }] \
+    [tcl::mathfunc::max {*}$times]]
+}
+set tree_rows [lsort -real -decreasing -index 10 $tree_rows]
+puts ""
+puts "Clock gate and leaf buffer trees by latest sink ([llength $tree_rows] trees; the 15 latest, then the 10 with the"
+puts "earliest sinks):"
+puts [format "  %-46s %5s %-6s %4s %5s %7s %7s %7s %6s %6s %6s %6s" tree group kind pads sinks x y input min mean max spread]
+set shown [concat [lrange $tree_rows 0 14] [lrange [lsort -real -increasing -index 8 $tree_rows] 0 9]]
+foreach row $shown index [lsearch -all $shown *] {
+  if { $index == 15 } {
+    puts "  ..."
+  }
+  lassign $row name group kind pads sinks x y input min mean max
+  puts [format "  %-46s %5d %-6s %4d %5d %7.0f %7.0f %7.3f %6.3f %6.3f %6.3f %6.3f" $name $group $kind $pads $sinks \
+    $x $y $input $min $mean $max [expr { $max - $min }]]
+}
 puts "clock_segments: PASS"
