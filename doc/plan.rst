@@ -327,7 +327,13 @@ split the same way. The stock tree builder then builds only the nets below
 the roots, with at most eight sinks a buffer because of the kit's fanout
 limit. Each leaf buffer and gate is padded until it meets the latest register
 tree, and the memory clock gates until their pins arrive 0.3 ns ahead of it.
-In functional mode the insertion delay must stay within 3.0 ns and the skew
+The pads are sized on placement estimates, and the routed trees drift from
+them, so the first repair round after detailed routing balances the tree
+again on the routed extraction: it takes pads out of each register tree
+whose latest sink ends above the skew limit over the earliest memory clock
+pin, or above the insertion limit, less 0.05 ns, keeping each tree's first
+pad so that only the short nets beside the tree drivers route again. The
+memory trees keep their schedule. In functional mode the insertion delay must stay within 3.0 ns and the skew
 within 0.6 ns over every register and macro clock pin at the slow corner.
 
 The memory schedule is set by the two checks at the memories that are

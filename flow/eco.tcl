@@ -126,6 +126,170 @@ proc eco_net_pins { } {
   return $pins
 }
 
+# Balance the clock tree on the routed extraction
+# The tree's pads (flow/cts_repair.tcl) match each clock gate and leaf
+# buffer tree to the latest one on placement estimates. The routed trees
+# drift from those: on run r21's sign-off extraction one gate copy whose
+# tree crosses a memory row reached 3.034 ns with three pads ahead of it,
+# eight more trees ended above 2.83 ns, and the memory clock pins started at
+# 2.231 ns, so the insertion delay missed 3.0 ns and the skew 0.6 ns. This
+# step reads the latest register sink below each register tree on the
+# extraction and takes pads out of the trees that end above the bound: the
+# skew limit above the earliest memory clock pin, or the insertion limit,
+# whichever is lower, less a margin for routing them again. A tree keeps its
+# first pad, whose input net is the shared branch wire; the pads after it
+# are private nets beside the tree's driver, so only those short nets are
+# routed again. Memory trees keep their schedule. Returns the names of the
+# nets whose wires were removed.
+proc eco_clock_balance { } {
+  set block [ord::get_db_block]
+  set insertion_limit 3.0
+  set skew_limit 0.6
+  set margin 0.05
+  sta::worst_slack_cmd max
+
+  set arrival_of { pin {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ slow \S+ clk \^ } [$path tag]] } {
+        set time [expr { [$path arrival] * 1e9 }]
+        if { $latest == "" || $time > $latest } {
+          set latest $time
+        }
+      }
+    }
+    $paths finish
+    if { $latest == "" } {
+      utl::error FLW 973 "Clock balance: no arrival of clk at [get_full_name $pin] at the slow corner."
+    }
+    return $latest
+  } }
+
+  # Each tree driver with its sinks and the chain of pads ahead of it
+  set trees {}
+  set memory_earliest ""
+  foreach cell [concat [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1" *] [get_cells -quiet clock_leaf*]] {
+    set db_inst [sta::sta_to_db_inst $cell]
+    set input [$db_inst findITerm [expr { [[$db_inst getMaster] getName] == "sg13g2_slgcp_1" ? "CLK" : "A" }]]
+    set output [expr { [[$db_inst getMaster] getName] == "sg13g2_slgcp_1" ? [$db_inst findITerm GCLK] : [$db_inst findITerm X] }]
+    set registers {}
+    set memories {}
+    foreach pin [get_fanout -from [get_pins [get_full_name $cell]/[[$output getMTerm] getName]] -flat -endpoints_only] {
+      set master [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+      if { [string match RM_IHPSG13_* $master] } {
+        lappend memories $pin
+      } elseif { [string match sg13g2_*df* $master] } {
+        lappend registers $pin
+      }
+    }
+    if { [llength $memories] } {
+      foreach pin $memories {
+        set time [apply $arrival_of $pin]
+        if { $memory_earliest == "" || $time < $memory_earliest } {
+          set memory_earliest $time
+        }
+      }
+      continue
+    }
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $registers { apply $arrival_of $pin }]]
+    # Pads from the driver back towards the branch
+    set pads {}
+    set load $input
+    while { 1 } {
+      set net [$load getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver == "" || ![string match *clock_pad* [[$driver getInst] getName]] } {
+        break
+      }
+      lappend pads [$driver getInst]
+      set load [[$driver getInst] findITerm A]
+    }
+    lappend trees [list [get_full_name $cell] $input $latest $pads]
+  }
+  if { $memory_earliest == "" } {
+    utl::error FLW 974 "Clock balance: no memory clock pin found."
+  }
+  set bound [expr { min($insertion_limit, $memory_earliest + $skew_limit) - $margin }]
+  puts [format "ECO clock balance: %d register trees, earliest memory clock pin %.3f ns, bound %.3f ns" \
+    [llength $trees] $memory_earliest $bound]
+
+  set changed {}
+  set removed 0
+  set short 0
+  foreach tree [lsort -real -decreasing -index 2 $trees] {
+    lassign $tree name input latest pads
+    if { $latest <= $bound } {
+      continue
+    }
+    set count [llength $pads]
+    if { $count < 2 } {
+      puts [format "ECO clock balance: %s ends at %.3f ns with %d pads, none to take out" $name $latest $count]
+      incr short
+      continue
+    }
+    # The delay of one pad on this tree, from the extraction
+    set first_input [[lindex $pads end] findITerm A]
+    set timer_pins {}
+    foreach iterm [list $input $first_input] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { [llength $pin] != 1 } {
+        utl::error FLW 978 "Clock balance: no timer pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+      }
+      lappend timer_pins $pin
+    }
+    set chain [expr { [apply $arrival_of [lindex $timer_pins 0]] - [apply $arrival_of [lindex $timer_pins 1]] }]
+    set step [expr { $chain / $count }]
+    set wanted [expr { int(ceil(($latest - $bound) / $step)) }]
+    set take [expr { min($wanted, $count - 1) }]
+    if { $take < $wanted } {
+      incr short
+    }
+    # Take the pads nearest the driver out, one at a time
+    for { set index 0 } { $index < $take } { incr index } {
+      set pad [lindex $pads $index]
+      set in_net [[$pad findITerm A] getNet]
+      set out_net [[$pad findITerm X] getNet]
+      foreach net [list $in_net $out_net] {
+        $net setDoNotTouch 0
+      }
+      foreach iterm [$out_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          set inst [$iterm getInst]
+          set kept [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $in_net
+          $inst setDoNotTouch $kept
+        }
+      }
+      $pad setDoNotTouch 0
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $out_net
+      set wire [$in_net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      lappend changed [$in_net getName]
+      incr removed
+    }
+    puts [format "ECO clock balance: %s ends at %.3f ns, %d of %d pads out (%.3f ns each), about %.3f ns now" \
+      $name $latest $take $count $step [expr { $latest - $take * $step }]]
+  }
+  puts "ECO clock balance: $removed pads taken out, [llength [lsort -unique $changed]] nets to route again,\
+    $short trees left above the bound"
+  return [lsort -unique $changed]
+}
+
 set block [ord::get_db_block]
 foreach name {ECO_ROUNDS ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
     MAX_REPAIR_ANTENNAS_ITER_DRT OPENROAD_EXE NUM_CORES} {
@@ -274,6 +438,25 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   set_propagated_clock [all_clocks]
   eco_report "round $eco_round before"
 
+  # Balance the clock tree on the first round's extraction, before the
+  # repair reads it. The nets that it changed are a few microns long,
+  # beside their tree's driver, and are timed without wire until they are
+  # routed again (an estimate of them here stopped with a segmentation fault
+  # in the estimator's cut resistance, on run r21's route). It runs in the
+  # first round only: in the second, after the placement estimate above,
+  # the changed nets left the estimator's state inconsistent and repair
+  # stopped (EST-0104), seen on a trial on run r21's route, where the first
+  # round had taken insertion and skew to 2.786 and 0.571 ns on its own
+  # extraction and the second would have taken out one more pad.
+  set clock_eco_nets {}
+  if { $eco_round == 1 } {
+    set clock_eco_nets [eco_clock_balance]
+    sta::delays_invalid
+    if { [llength $clock_eco_nets] } {
+      eco_report "round $eco_round clock balanced"
+    }
+  }
+
   # Keep the clock tree
   # Mark the clock nets dont_touch and bar the registers, latches and clock
   # gates from resizing. Marking the cells themselves dont_touch is not
@@ -363,7 +546,14 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
       incr removed
     }
   }
-  puts "ECO: $changed nets changed or added, wires of $removed removed"
+  foreach name $clock_eco_nets {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [lsearch -exact $changed_nets $net] < 0 } {
+      lappend changed_nets $net
+      incr changed
+    }
+  }
+  puts "ECO: $changed nets changed or added (with [llength $clock_eco_nets] of the clock balance), wires of $removed removed"
   if { [llength $touched_clocks] } {
     utl::error FLW 982 "Repair changed [llength $touched_clocks] clock nets, first [lindex $touched_clocks 0]."
   }
