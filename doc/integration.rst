@@ -9,10 +9,9 @@ the views listed at the end of this guide. What the ports do is specified in
 the interface specification (Interface of fac_slice), and the sizes below are
 derived in the design plan (fac_slice design plan).
 
-Measured figures come from run r21, the release run (``make signoff`` from a
-clean clone on commit e36a41f, release 1.0), with two run extractors. The
-block is not signed off: its clock insertion delay and skew and one stagger
-gap stand open (below).
+Measured figures come from run r22, the signed-off run (``make signoff`` from
+a clean clone on commit 523ca18), with two run extractors. Every target below
+is met on it.
 
 Outline
 -------
@@ -125,14 +124,14 @@ with random scan data, the sweep with records only and the sweep with unload.
 At the slow corner's 1.08 V this is 21.6 mV. Sign-off judges the same bar as
 1.6% at the simulated power, over the sweep with unload.
 
-.. table:: Static drop at 1.25 times the power, run r21, slow corner (1.08 V, 125 C)
+.. table:: Static drop at 1.25 times the power, run r22, slow corner (1.08 V, 125 C)
 
    ===========================  ==========  ====================  ====================
    Workload                     Power       ``VDD``               ``VSS``
    ===========================  ==========  ====================  ====================
-   Shift, random scan data      61.4 mW     7.63 mV (0.71%)       7.79 mV (0.72%)
-   Records-only sweep           151.4 mW    14.73 mV (1.36%)      14.60 mV (1.35%)
-   Sweep with unload            100.5 mW    9.70 mV (0.90%)       9.28 mV (0.86%)
+   Shift, random scan data      61.4 mW     7.60 mV (0.70%)       7.75 mV (0.72%)
+   Records-only sweep           151.2 mW    14.73 mV (1.36%)      14.60 mV (1.35%)
+   Sweep with unload            100.4 mW    9.70 mV (0.90%)       9.30 mV (0.86%)
    ===========================  ==========  ====================  ====================
 
 The slow corner is the worst for drop. The fast corner draws the most power,
@@ -151,7 +150,7 @@ register at the same time. Four group roots, each a clock mux on
 ``test_mode``, select between them, and in the functional modes ``scan_clk``
 clocks nothing.
 
-.. list-table:: Clocks, run r21, slow corner, extracted parasitics
+.. list-table:: Clocks, run r22, slow corner, extracted parasitics
    :header-rows: 1
    :widths: 12 12 14 62
 
@@ -162,19 +161,19 @@ clocks nothing.
    * - ``clk``
      - 8.333 ns
      - func, bist
-     - Registers 2.400 to 3.034 ns after the pin (mean 2.677 ns), memory
-       clock pins 2.231 to 2.490 ns, skew 0.802 ns over all of them
+     - Registers 2.328 to 2.784 ns after the pin (mean 2.645 ns), memory
+       clock pins 2.231 to 2.481 ns, skew 0.553 ns over all of them
    * - ``scan_clk``
      - 25.0 ns
      - shift, capture
-     - Group roots 0.719, 7.712, 0.782 and 8.068 ns (groups 0 to 3) in shift,
+     - Group roots 0.715, 7.739, 0.773 and 8.110 ns (groups 0 to 3) in shift,
        after the rising edge (groups 0 and 1) or the falling edge (groups 2
-       and 3), D included. Stagger step D 7.10 to 7.38 ns at the registers
-       (3.04 to 3.08 ns fast).
+       and 3), D included. Stagger step D 7.07 to 7.36 ns at the registers
+       (3.04 to 3.11 ns fast).
 
 Balance the chip's clock to the ``clk`` pin against an insertion delay of
-3.034 ns and a skew of 0.802 ns inside the block. Both are over the plan's
-limits of 3.0 ns and 0.6 ns and stand open. The memory clock
+2.784 ns and a skew of 0.553 ns inside the block, within the plan's limits of
+3.0 ns and 0.6 ns. The memory clock
 pins in these figures are timed with the kit's Liberty models of the memory.
 
 The constraints assume that ``sg13g2_buf_8`` drives ``clk`` and ``scan_clk``,
@@ -266,7 +265,7 @@ column-checkerboard data. ``bist_done`` rises at most 16,384 cycles after E2
 =============  =============  ===================================================
 
 To return to the function, hold ``rst_n`` low, lower ``bist_mode`` and release
-``rst_n``. On run r21 the BIST, and the BIST with a fault planted in a memory
+``rst_n``. On run r22 the BIST, and the BIST with a fault planted in a memory
 model, passed in simulation of the final netlist.
 
 Scan
@@ -294,17 +293,17 @@ functional outputs are not strobed in the scan modes.
 
 Offsets are after the rising edge of ``scan_clk``. D is a delay line that is
 at least 2.0 ns at the fast corner and leaves at least 2.0 ns to the falling
-edge at the slow corner. In capture, D is bypassed. On run r21, D at the
-registers was 7.10 to 7.38 ns slow and 3.04 to 3.08 ns fast, and neighbouring
-group edges stood at least 2.045 ns apart except groups 2 and 3 at the fast
-corner, 1.999 ns apart against the 2.0 ns that the plan sets (open). The
+edge at the slow corner. In capture, D is bypassed. On run r22, D at the
+registers was 7.07 to 7.36 ns slow and 3.04 to 3.11 ns fast, and neighbouring
+group edges stood at least 2.397 ns apart (groups 0 and 1 at the fast corner)
+against the 2.0 ns that the plan sets. The
 memories' clock gates are closed while ``test_mode`` is high, so the memories
 stay idle in scan and are tested by the BIST.
 
 .. table:: Chains
 
    ======  ===================================  ======================================  ==================
-   Chains  Ports                                Port budget in shift and capture        Registers (r21)
+   Chains  Ports                                Port budget in shift and capture        Registers (r22)
    ======  ===================================  ======================================  ==================
    0-7     ``scan_in[i]`` to ``scan_out[i]``    12.0 ns in and out, rising edge at      483 or 484 each
                                                 group 0
@@ -352,7 +351,7 @@ From capture back to shift no pause is needed.
 
 If the tester needs a wider window for the rise, hold ``scan_clk`` low
 longer after the capture. A change of ``scan_enable`` outside its window can
-cut a group clock pulse or reach group 3 before its own edge. On run r21 both
+cut a group clock pulse or reach group 3 before its own edge. On run r22 both
 windows were met at both corners, and the shift simulation with delays passed
 at both corners. The interface specification, section Test pins, gives the
 reasons for each bound.

@@ -9,27 +9,20 @@ run-length records and a merged history for unload. It is built flat in IHP
 SG13G2 at 120 MHz with 37,335 synthesized cells, two run extractors and 14
 two-port SRAMs.
 
-![Layout of run r21, routed and filled](runs/r21_final.png)
+![Layout of run r22, routed and filled](runs/r22_final.png)
 
-Release 1.0 is commit e36a41f, built by run r21 (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone, then `make views`;
-runs/r21_release.rst).
-
-The design is **not signed off**. On run r21 the sign-off command gives
-SIGNOFF PASS (28 items passed), and every check of the project's own passes
-except two: the clock tree's insertion delay (3.034 ns against 3.0 ns) and
-skew (0.802 ns against 0.6 ns), and the stagger between the group 2 and
-group 3 shift edges at the fast corner (1.999 ns against 2.0 ns). Both stand
-in `signoff/pending`, and the design is signed off only when they pass too.
+The design is **signed off** at commit 523ca18 by run r22: `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of that commit, in one make call
+at eight threads, gave SIGNOFF PASS (28 items passed), and every check of the
+project's own passed on the same database (runs/r22_clock_balance.rst).
+`signoff/pending` is empty. Release 1.0 (commit e36a41f, run r21) was not
+signed off: its clock tree missed 3.0 ns and 0.6 ns.
 
 ## Targets and results
 
-Figures come from run r21 unless another run is named. Run r21 ran on
-commit e36a41f, whose flow is that of run r20 (commit eddc902); the commits
-between change only documents, the hand-off views target and the pending
-rows, and run r21 gave the same figures as run r20 at every stage that both
-report. Figures marked as estimates rest on placement or global-routing
-parasitics.
+Figures come from run r22 unless another run is named. Run r22's commit
+differs from the commits after it only in documents and records. Figures
+marked as estimates rest on placement or global-routing parasitics.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
@@ -42,8 +35,8 @@ parasitics.
 | Mutants, all modules and control | 85% and 70% | 96.7% (29 of 30), 100% | signoff mutants |
 | Coverage, lines and branches | 90% | 99.8%, 99.3% | signoff coverage |
 | Equivalence, RTL to final netlist | proved | pass | signoff equiv |
-| Setup, every mode and corner | 0 | +0.228 ns (r19: -0.025 ns) | signoff slack |
-| Hold, every mode and corner | 0 | +0.088 ns | signoff slack |
+| Setup, every mode and corner | 0 | +0.060 ns (r21: +0.228 ns, r19: -0.025 ns) | signoff slack |
+| Hold, every mode and corner | 0 | +0.068 ns | signoff slack |
 | Slew, capacitance, fanout | kit and memory limits, every corner | 0 pins over (r19: 23 slew and 9 capacitance pins at the slow corner) | signoff electrical |
 | Detailed routing, antennas | clean | 0 faults, 0 antenna nets | signoff routing and antenna |
 | LVS and DRC | clean | both clean (DRC 862 rules, 0 markers) | signoff lvs and drc |
@@ -52,13 +45,13 @@ parasitics.
 | Aspect ratio | at most 1.5 | 1.170 | `make check-floorplan` |
 | Cells | about 30,000, ceiling 60,000 | 37,335 synthesized | plan, Size |
 | Shift chains | 16, four per group, within 2% | 16 of 483 or 484 registers (0.21%) | `make check-chains` |
-| Stagger, neighbouring group edges | at least 2 ns at each corner | 1.999 ns fast (group 2 to 3), open; slow 3.732 ns | `make stagger-routed` |
-| Insertion delay, functional, slow | at most 3.0 ns | 3.034 ns, open (r19: 4.151 ns) | `make check-clock-tree` |
-| Skew over registers and memory clock pins | at most 0.6 ns | 0.802 ns, open (r19: 1.094 ns) | `make check-clock-tree` |
+| Stagger, neighbouring group edges | at least 2 ns at each corner | 2.397 ns fast (group 0 to 1), 4.569 ns slow (group 3 to 0) | `make stagger-routed` |
+| Insertion delay, functional, slow | at most 3.0 ns | 2.784 ns (r21: 3.034 ns, r19: 4.151 ns) | `make check-clock-tree` |
+| Skew over registers and memory clock pins | at most 0.6 ns | 0.553 ns (r21: 0.802 ns, r19: 1.094 ns) | `make check-clock-tree` |
 | Port skew, clock slew | 0.5 ns, 150 ps | met | signoff clocks |
-| Hold buffers | under 10% of cell area | 1.93% | `make check-hold-area` |
-| Static IR drop per rail, shift and both sweeps | 2% at 1.25 times the power | slow corner, kit grid resistance at 125 C: records-only sweep 14.73 mV (1.36%), sweep with unload 9.70 mV (0.90%), shift 7.79 mV (0.72%), worst rail of each | `make check-ir` |
-| Static IR drop, sweep with unload | 1.6% at the simulated power | 0.55% | signoff ir |
+| Hold buffers | under 10% of cell area | 2.13% | `make check-hold-area` |
+| Static IR drop per rail, shift and both sweeps | 2% at 1.25 times the power | slow corner, kit grid resistance at 125 C: records-only sweep 14.73 mV (1.36%), sweep with unload 9.70 mV (0.90%), shift 7.75 mV (0.72%), worst rail of each | `make check-ir` |
+| Static IR drop, sweep with unload | 1.6% at the simulated power | 0.55% (VDD) | signoff ir |
 | `scan_enable` window at the pin | met at both corners | met | `make check-scan-enable` |
 | Shift simulation with delays | pass at both corners | pass | `make shift-sim` |
 | Four-state reset, RTL and netlist | no unknown control output | pass | `make xcheck`, `make xcheck-netlist` |
@@ -73,8 +66,18 @@ Closed:
   and the testbench passing with mutants and coverage.
 - The outline derived again at 52% for two extractors, within the die area
   goal, and held there by the floorplan check.
+- The clock tree: insertion delay 2.784 ns and skew 0.553 ns on the
+  sign-off extraction (run r22). Run r20 put the tree's clock nets on Metal4
+  and Metal5 under a double width and spacing rule, with two-buffer trunks
+  and 16x drivers after the group muxes and clock gates (4.151 and 1.094 ns
+  to 3.034 and 0.802 ns); run r22 balances the tree again on the routed
+  extraction in the first repair round, taking pads out of the trees that
+  end above the skew bound.
+- The stagger of the shift edges at both corners. The check had counted
+  antenna diodes on the clock nets as clock pins, which gave run r21's
+  1.999 ns; without them the closest gap is 2.397 ns (run r22).
 - Setup and hold in every mode at every corner on the sign-off extraction,
-  after two repair rounds (run r21: +0.228 ns and +0.088 ns).
+  after two repair rounds (run r22: +0.060 ns and +0.068 ns).
 - Slew, capacitance and fanout at every corner, against the kit's and the
   memories' own limits: memory pins buffered at the pin, each tied input
   on its own tie cell, and constant-driver nets repaired by name.
@@ -88,20 +91,15 @@ Closed:
   it, and the integration guide (`doc/integration.rst`).
 - The settings stamps of `flow/config.mk` no longer race between make calls.
 
-Open (each stands in `signoff/pending`):
+Open, with nothing in `signoff/pending`:
 
-- Clock insertion delay 3.034 ns and skew 0.802 ns against 3.0 and 0.6 ns.
-  Run r20's tree (clock nets on Metal4 and Metal5 under a double width and
-  spacing rule, two-buffer trunks, 16x drivers after the group muxes and
-  clock gates) is the first attempt at the routed tree's cause; it took the
-  figures from 4.151 and 1.094 ns. The latest sinks sit under a gate tree
-  that crosses a memory row.
-- Stagger from group 2 to group 3 at the fast corner, 1.999 ns against
-  2.0 ns, since run r20's tree; no attempt yet.
 - One surviving mutant (bulk_tx `bist_mode`) cannot be seen at a port under
-  legal stimulus (plan, Verification) and has no test; the second one of
-  earlier draws is not in the draw at two extractors.
+  legal stimulus (plan, Verification) and has no test; the mutants check
+  passes with it (96.7%).
 - The synthesized design is 1.25 times the planned size (plan, Size).
+- The clock balance runs in the first repair round only, and the gate copy
+  whose tree crosses a memory row keeps a 0.43 ns spread
+  (runs/r22_clock_balance.rst).
 
 ## Documents
 
@@ -156,10 +154,12 @@ each read-back, and `build/views/lib/model_check.rpt` holds the models' arcs
 against the block. `make views-selftest` shows the target failing on a
 missing SPEF and on a truncated abstract.
 
-On run r21's database every view built and read back in 7 min 20 s at two
-threads. The models agree with the block within 0.044 ns (clock to output of
+On run r22's database (`make views` in run r22's clone, after `make
+signoff` had ended) every view built and read back in 5 min 20 s at two
+threads. The models agree with the block within 0.043 ns (clock to output of
 `live_valid` at the slow corner, `build/views/lib/model_check.rpt`).
 
 Other targets: `make place` (through detailed placement), `make model`,
 `make cases` (regenerates `tests/cases`), `make signoff` (the whole run,
-about 2 h 55 min at eight threads from an empty build; runs r20 and r21).
+2 h 20 min to 2 h 55 min at eight threads from an empty build; runs r20
+to r22).
