@@ -27,14 +27,14 @@ to detailed routing are those of runs r20 and r21.
   memory clock pin, or the insertion limit if lower, less 0.05 ns. Each tree
   keeps its first pad, whose input is the shared branch wire, so only short
   nets beside the tree drivers route again, with the other changed nets of
-  the round. The memory trees keep their
-  schedule (plan, Clocks). The repair of setup and hold that follows in the
-  same round sees the balanced tree.
+  the round. The memory trees keep their schedule (plan, Clocks and modes). The
+  repair of setup and hold that follows in the same round sees the balanced
+  tree.
 - **The stagger check leaves antenna diodes out.** It counted the diodes
   that routing hangs on clock nets as "other clock pins". The diodes beside
   the group root outputs gave the earliest edges of groups 0, 1 and 3 (for
-  group 3 at the fast corner 15.786 ns against 16.285 ns for its earliest
-  register), so the reported gap from group 2 to group 3 was the diode's,
+  group 3 at the fast corner 15.802 ns against 16.312 ns for its earliest
+  register, on run r21), so the reported gap from group 2 to group 3 was the diode's,
   not a register's. On run r21's database and sign-off extraction, the
   check with the diodes left out (2, 1, 0 and 3 diodes per group, now
   reported) passes every gap; the closest is 2.371 ns, group 0 to 1 at the
