@@ -205,6 +205,19 @@ run r21's at this scale):
 passed (25 steps, 5 min 20 s); the Liberty models agree with the block
 within 0.043 ns (``build/views/lib/model_check.rpt``).
 
+After that, the clone was fast-forwarded to commit 5d15a43 (this record,
+the README, the integration guide, the run table, runs/signoff.csv as the
+run had written it, and the emptied pending list) and ``signoff run
+signoff/fac_slice.toml --release --out build/signoff/release -j 8`` ran on
+the same build at 13:22 UTC:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS fac_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+This makes run r22's build release 1.1.
+
 What stays open and what is left
 --------------------------------
 

@@ -15,8 +15,13 @@ The design is **signed off** at commit 523ca18 by run r22: `make signoff
 SIGNOFF_ARGS=--record` from a clean clone of that commit, in one make call
 at eight threads, gave SIGNOFF PASS (28 items passed), and every check of the
 project's own passed on the same database (runs/r22_clock_balance.rst).
-`signoff/pending` is empty. Release 1.0 (commit e36a41f, run r21) was not
-signed off: its clock tree missed 3.0 ns and 0.6 ns.
+`signoff/pending` is empty. The release bars (`signoff run
+signoff/fac_slice.toml --release`, on run r22's build in the same clone,
+fast-forwarded to commit 5d15a43, which adds only documents and records)
+also gave SIGNOFF PASS, with 29 items, the record of runs/signoff.csv
+among them. This is release 1.1: the design of commit 523ca18 as run r22
+built it. Release 1.0 (commit e36a41f, run r21) was not signed off: its
+clock tree missed 3.0 ns and 0.6 ns.
 
 ## Targets and results
 
