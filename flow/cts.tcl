@@ -146,6 +146,56 @@ proc clock_tree::clusters { loads count } {
   return [list $members $centres]
 }
 
+# Memory rows, as the centre heights of memories stacked less than 50 um
+# apart
+proc clock_tree::memory_rows { block dbu } {
+  set spans {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend spans [list [$box yMin] [$box yMax]]
+    }
+  }
+  set rows {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if { [llength $rows] && $low <= [lindex $rows end 1] + 50 * $dbu } {
+      lset rows end 1 [expr { max($high, [lindex $rows end 1]) }]
+    } else {
+      lappend rows [list $low $high]
+    }
+  }
+  return [lmap row $rows { expr { ([lindex $row 0] + [lindex $row 1]) / 2 } }]
+}
+
+# Split loads into clusters within each band between memory rows, so that
+# no tree has sinks on both sides of a row. A gate copy whose registers lay
+# above and below a memory row kept a 0.43 ns spread on the routed tree.
+proc clock_tree::banded_clusters { loads dbu rows } {
+  set bands [dict create]
+  dict for {iterm point} $loads {
+    set band 0
+    foreach row $rows {
+      if { [lindex $point 1] > $row } {
+        incr band
+      }
+    }
+    dict set bands $band $iterm $point
+  }
+  set members {}
+  set centres {}
+  foreach band [lsort -integer [dict keys $bands]] {
+    set part [dict get $bands $band]
+    lassign [clock_tree::clusters $part [clock_tree::cluster_count $part $dbu]] band_members band_centres
+    lappend members {*}$band_members
+    lappend centres {*}$band_centres
+  }
+  return [list $members $centres]
+}
+
+set memory_rows [clock_tree::memory_rows $block $dbu]
+puts [format "Clock tree: memory rows at %s um" [join [lmap row $memory_rows { format %.0f [expr { $row / double($dbu) }] }] ", "]]
+
 # Split each group's registers and lockup latches into local clusters, each
 # on a leaf buffer at its centre, as the gated registers are on their clock
 # gates. Each leaf buffer and clock gate then drives a small tree of its
@@ -161,7 +211,7 @@ foreach root $roots group {0 1 2 3} {
       lappend loads $iterm [clock_tree::centre [$iterm getInst]]
     }
   }
-  lassign [clock_tree::clusters $loads [clock_tree::cluster_count $loads $dbu]] members centres
+  lassign [clock_tree::banded_clusters $loads $dbu $memory_rows] members centres
   set index 0
   foreach cluster $members centre $centres {
     set leaf [odb::dbInst_create $block $buffer_master clock_leaf${group}_$index]
@@ -200,11 +250,10 @@ foreach gate [$block getInsts] {
   if { [dict size $loads] < 2 } {
     continue
   }
-  set count [clock_tree::cluster_count $loads $dbu]
-  if { $count < 2 } {
+  lassign [clock_tree::banded_clusters $loads $dbu $memory_rows] members centres
+  if { [llength $members] < 2 } {
     continue
   }
-  lassign [clock_tree::clusters $loads $count] members centres
   clock_tree::place $gate [lindex $centres 0]
   foreach cluster [lrange $members 1 end] centre [lrange $centres 1 end] index [lsearch -all [lrange $centres 1 end] *] {
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part[expr { $index + 1 }]"]

@@ -328,7 +328,7 @@ proc eco_legalize { block placed } {
   foreach entry $free {
     lassign $entry inst x y
     lassign [$inst getLocation] x1 y1
-    lappend moves [list [expr { double(abs($x1 - $x) + abs($y1 - $y)) / $dbu }] [$inst getName]]
+    lappend moves [list [expr { double(abs($x1 - $x) + abs($y1 - $y)) / $dbu }] [$inst getName] [list $x $y]]
   }
   set moves [lsort -real -decreasing -index 0 $moves]
   set far 0
@@ -339,11 +339,56 @@ proc eco_legalize { block placed } {
   }
   if { [llength $moves] } {
     puts [format "ECO legalization: largest move %.1f um (%s), %d of %d free cells moved more than 20 um" \
-      {*}[lindex $moves 0] $far [llength $moves]]
+      {*}[lrange [lindex $moves 0] 0 1] $far [llength $moves]]
     foreach move [lrange $moves 1 4] {
-      puts [format "ECO legalization: moved %.1f um (%s)" {*}$move]
+      puts [format "ECO legalization: moved %.1f um (%s)" {*}[lrange $move 0 1]]
     }
   }
+
+  # Say where the far moves started: on a memory or its halo, in a
+  # placement blockage, or among standard cells
+  set memories {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      set halo [expr { 10 * $dbu }]
+      lappend memories [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+        [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+    }
+  }
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+  }
+  set causes [dict create memory 0 blockage 0 partial_blockage 0 cells 0]
+  foreach move $moves {
+    if { [lindex $move 0] <= 20.0 } {
+      break
+    }
+    lassign [lindex $move 2] x y
+    set cause cells
+    foreach box $memories {
+      lassign $box x0 y0 x1 y1
+      if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+        set cause memory
+        break
+      }
+    }
+    if { $cause == "cells" } {
+      foreach box $blockages {
+        lassign $box x0 y0 x1 y1 density
+        if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+          set cause [expr { $density > 0 ? "partial_blockage" : "blockage" }]
+          break
+        }
+      }
+    }
+    dict incr causes $cause
+  }
+  puts "ECO legalization: far moves from a memory or its halo [dict get $causes memory],\
+    a full blockage [dict get $causes blockage], a partial blockage [dict get $causes partial_blockage],\
+    standard cell rows [dict get $causes cells]"
   return [lmap entry $free { lindex $entry 0 }]
 }
 
