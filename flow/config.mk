@@ -71,22 +71,18 @@ export PLACE_DENSITY = 0.60
 # The flow's wire estimates carry sign-off's corner scaling of capacitance
 # (flow/parasitics.tcl), from placement on.
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
-# Pad every cell by a site on each side. Detailed routing of run r13 spent
-# over an hour on shorts and spacing faults on Metal2, nine tenths of them in
-# the sweep engine's 300 by 200 um around 1,750 1,150 um, where the small
-# cells of sweep_ctrl and the extractors stand too close for pin access,
-# although global routing used 18% of the tracks.
+# Pad every cell by a site on each side, for pin access among the small
+# cells of sweep_ctrl and the extractors (run r13)
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clocks
-# flow/cts.tcl places the trunk from the clk pin to the group roots and hands
-# the tree builder the root and gated nets below them, because the stagger
-# delay line is dont_touch and stops the stock tree at the pin (ODB-0370).
-# The fanout limit of 8 binds clock nets too. Clock nets route on Metal4 and
-# Metal5, so the tree's buffers stand up to 600 um apart.
+# flow/cts.tcl builds the trunk and hands the tree builder the nets below the
+# group roots, because the dont_touch stagger delay line stops the stock tree
+# at the pin (ODB-0370). The fanout limit of 8 binds clock nets too, and with
+# clock nets on Metal4 and Metal5 the tree's buffers stand up to 600 um apart.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -113,19 +109,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap cells are left out of the fill, since they break M1.b beside some
 # cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# Repair on the routed wires before the fill: run r15 ended detailed routing
-# with setup at -3.74 ns at sign-off and 138 capacitance misses, all on long
-# routed nets whose drivers were sized on global routing estimates.
-# flow/eco.tcl times the routed design on its own extraction, scaled as
-# sign-off scales it, repairs design rules, setup and hold with the clock
-# nets held, places only the new and resized cells, routes the changed nets
-# globally while the others keep their guides, and routes the whole design
-# again in detail along the guides (see the script's head for the three
-# ways tried). On run r17's route it took sign-off setup from -0.679 to
-# about -0.28 ns and met hold (run r18). Up to ECO_ROUNDS rounds run, each
-# on the result of the one before, and they stop once timing is met. The
-# route stage clears HOLD_SLACK_MARGIN, the placement padding and the
-# routing hooks, so they are passed under names of their own.
+# Repair on the routed wires before the fill (flow/eco.tcl), because drivers
+# sized on global routing estimates miss on long routed nets (run r15). The
+# route stage clears HOLD_SLACK_MARGIN, the placement padding and the routing
+# hooks, so they are passed under names of their own.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_ROUNDS = 2
 export ECO_HOLD_SLACK_MARGIN = 0.1
@@ -135,12 +122,11 @@ export ECO_ROUTE_ADJUST_TCL = $(PRE_GLOBAL_ROUTE_TCL)
 
 # Stamps
 # ORFS rebuilds a stage when its netlist, constraints or views change, but not
-# when its settings or hooks do. Each group of sections above is stamped, and
-# the stamp and the hooks are made prerequisites of the first stage that reads
-# them. A stamp changes only when the text of its sections does. Each make
-# call writes its own temporary copy: with one shared name, a second call
-# beside a running one compared a half-written copy, renewed the stamp and
-# rebuilt the early stages.
+# when its settings or hooks do, so each group of sections above is stamped
+# by its text. The section titles bound the stamps and must keep their names.
+# Each make call writes its own temporary copy, because a call beside a
+# running one would otherwise compare a half-written copy and rebuild the
+# early stages.
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 FLOW_STAMPS = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/base/settings
 stamp = $(if $(1),$(shell mkdir -p $(FLOW_STAMPS) && new=$$(mktemp $(FLOW_STAMPS)/.$(1).XXXXXX) && \

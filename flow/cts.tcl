@@ -29,9 +29,8 @@ proc clock_tree::blocked { point boxes } {
 }
 
 # Buffer a port's net along a path of points, one buffer every spacing or
-# less, the first at the pin and the last at the end of the path, which then
-# drives what the port drove. The first cell of the delay line is dont_touch,
-# so its mark is lifted while its input moves to the last buffer.
+# less. The first cell of the delay line is dont_touch, so its mark is
+# lifted while its input moves to the last buffer.
 proc clock_tree::trunk { block port points spacing master prefix } {
   set bterm [$block findBTerm $port]
   if { $bterm == "NULL" } {
@@ -147,10 +146,8 @@ proc clock_tree::clusters { loads count } {
 }
 
 # Split each group's registers and lockup latches into local clusters, each
-# on a leaf buffer at its centre, as the gated registers are on their clock
-# gates. Each leaf buffer and clock gate then drives a small tree of its
-# own, the group's tree reaches only them, and the input of each is where
-# its insertion is padded to match the others'.
+# on a leaf buffer at its centre. The input of each leaf buffer and clock
+# gate is where its tree's insertion delay is padded.
 set buffer_master [$db findMaster sg13g2_buf_8]
 set tree_nets {}
 foreach root $roots group {0 1 2 3} {
@@ -181,10 +178,9 @@ foreach root $roots group {0 1 2 3} {
   puts "Clock group $group: [dict size $loads] registers and latches on [llength $members] leaf buffers"
 }
 
-# Split the clock gates whose registers lie far apart the same way, with a
-# copy of the gate for each further cluster, on the same root and enables.
-# A gate whose registers spread over the record column gave a tree 0.5 ns
-# slower than any other, and every other tree was padded to it.
+# Split widely spread clock gates the same way, with a copy of the gate on
+# the same root and enables for each further cluster. A gate spread over the
+# record column gave a tree 0.5 ns slower than any other.
 set copies 0
 foreach gate [$block getInsts] {
   if { [[$gate getMaster] getName] != $gate_master } {
@@ -283,9 +279,9 @@ if { $column2_east == 0 || $column3_west <= $column2_east } {
 set channel_x [expr { ($column2_east + $column3_west) / 2 }]
 
 # Put the roots where the farthest clock gate or leaf buffer is nearest,
-# counting a quarter of the trunk's length too. A micron of trunk costs
-# less delay than a micron of tree, and the mean of the sinks lies west of
-# that point, which left the record column's trees last.
+# counting a quarter of the trunk's length, since a micron of trunk costs
+# less delay than a micron of tree. The mean of the sinks would leave the
+# record column's trees last.
 set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr { ([$clock_pin xMin] + [$clock_pin xMax]) / 2 }]
 set pin_y [[$block getCoreArea] yMin]
@@ -334,8 +330,7 @@ if { [clock_tree::blocked $centre $boxes] } {
 }
 
 # Take the emptiest 40 um square within 200 um of that point, so that the
-# clock control cells are legalized close together. Crowded squares spread
-# them over hundreds of microns, and the root wires then slow the tree.
+# clock control cells are legalized close together
 set bin [expr { 40 * $dbu }]
 set reach 5
 set used [dict create]
@@ -404,23 +399,17 @@ foreach inst $control {
   incr index
 }
 
-# Hold the clock control cells in place. The tree builder moves a clock
-# net's driver to the middle of its loads, which took the group muxes up to
-# 500 um from the trunk's end and from the delay line (run r14).
+# Fix the clock control cells, since the tree builder moves a clock net's
+# driver to the middle of its loads
 foreach inst $control {
   $inst setPlacementStatus FIRM
 }
 puts [format "Clock roots placed at %.0f %.0f um" [expr { [lindex $centre 0] / $dbu }] [expr { [lindex $centre 1] / $dbu }]]
 
-# Run the trunks of clk and scan_clk from their pins along the south band to
-# the sweep channel, up the channel and along the band to the roots, with a
-# buffer at the pin and one at the roots. The clock nets route on Metal4 and
-# Metal5 at double width and spacing (route_adjust.tcl and the rule below),
-# where 1,400 um of wire is about 0.5 kohm and 0.2 pF, so one 16x buffer
-# drives the whole trunk. On run r19 the trunk had a 16x buffer every
-# 300 um, routed on Metal2 and Metal3, and its seven stages took 0.90 ns of
-# the 4.15 ns insertion delay, 0.12 ns each and at most 0.014 ns of it in
-# the wires.
+# Run the trunks of clk and scan_clk from their pins along the south band,
+# up the sweep channel and along the band to the roots. On Metal4 and Metal5
+# at double width and spacing, 1,400 um of trunk is about 0.5 kohm and
+# 0.2 pF, so one 16x buffer drives it.
 set trunk_master [$db findMaster sg13g2_buf_16]
 set spacing [expr { 1500 * $dbu }]
 foreach port {clk scan_clk} prefix {clock_trunk scan_trunk} {
@@ -460,9 +449,8 @@ foreach corner {slow fast} unit {1.12 0.88} {
 puts [format "Clock wires estimated on Metal4 and Metal5: %.3g kohm/um, %.3g pF/um before scaling" \
   [expr { ([lindex $clock_r 0] + [lindex $clock_r 1]) / 2.0 }] [expr { ([lindex $clock_c 0] + [lindex $clock_c 1]) / 2.0 }]]
 
-# Drive each root net from a 16x buffer beside its mux. On run r19's
-# placement the group muxes (mux2_2) took 0.30 to 0.37 ns into the first
-# wire of their trees, against 0.12 to 0.14 ns for a 16x buffer stage.
+# Drive each root net from a 16x buffer beside its mux, because the group
+# muxes (mux2_2) are slow into a long wire
 set root_master [$db findMaster sg13g2_buf_16]
 foreach root $roots group {0 1 2 3} {
   set net [[$root findITerm X] getNet]
@@ -483,10 +471,8 @@ foreach root $roots group {0 1 2 3} {
   set tree_nets [lmap name $tree_nets { expr { $name eq [$net getName] ? [$root_net getName] : $name } }]
 }
 
-# Drive each register clock gate's tree from a 16x buffer beside the gate.
-# The gates (slgcp_1) are the kit's only size, and at global routing a gate
-# whose first tree buffer stood across a memory row took 0.80 ns into a
-# 1,170 um detour round the row.
+# Drive each register clock gate's tree from a 16x buffer beside the gate,
+# since slgcp_1 is the kit's only clock gate size
 set drive_count 0
 foreach gate [$block getInsts] {
   if { [[$gate getMaster] getName] != $gate_master } {
@@ -519,10 +505,9 @@ puts "Clock tree: $drive_count clock gates drive their trees through a 16x buffe
 global_connect
 
 # Build the tree below the roots: the root nets, the leaf nets and every
-# gated net. The tree builder splits its net list on spaces and takes each
-# name as the database spells it, escapes included. The fanout limit of 8
-# binds clock nets too. Dummy loads are left out, since the pads balance
-# the trees, and a dangling dummy load has no arrival for the stagger check.
+# gated net. The builder splits its net list on spaces and takes each name
+# as the database spells it, escapes included. Dummy loads are left out,
+# because a dangling dummy load has no arrival for the stagger check.
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none -dont_use_dummy_load]

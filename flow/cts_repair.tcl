@@ -98,10 +98,10 @@ foreach cell $firsts {
 puts "Clock tree: [dict size $cells] leaf tree drivers"
 
 # Pad the input of each leaf tree driver with buffers until the mean
-# arrival below it meets that of the latest register tree, and memory clock
-# pins arrive 0.3 ns before it, which gives the memories' input hold that
-# much. A pad beside the driver delays only its own tree. The target stays
-# fixed, and each round counts pads by the delay that one pad gave there.
+# arrival below it meets that of the latest register tree. Memory clock pins
+# are scheduled 0.3 ns early, which gives the memories' inputs that much
+# hold. The target stays fixed, and each round counts pads by the delay that
+# one pad gave there.
 set schedule 0.3
 set pads 0
 set block [ord::get_db_block]
@@ -174,10 +174,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Give the trunk and branch nets, from the clock ports down to the clock
-# gates and leaf buffers, the double width and spacing rule. On run r19 they
-# routed on Metal2 and Metal3 at up to three times their pins' half
-# perimeter, and one branch net of 1,640 um carried 0.21 ns of wire delay.
+# Give the trunk and branch nets, down to the clock gates and leaf buffers,
+# the double width and spacing rule
 set clock_rule [[ord::get_db_block] findNonDefaultRule clock_double]
 if { $clock_rule == "NULL" } {
   utl::error FLW 972 "No clock_double rule; flow/cts.tcl defines it."

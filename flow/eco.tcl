@@ -1,49 +1,8 @@
 # Repair after detailed routing
 
-# The round times the routed design on its own extraction, scaled as
-# sign-off scales it, repairs design rules, setup and hold with the clock
-# nets held, places only the new and resized cells, routes the changed nets
-# globally while every other net keeps its global route, and then routes
-# the whole design again in detail along those guides.
-#
-# Extraction runs in a process of its own, on the routed database as the
-# route stage wrote it. In the session that routes, extract_parasitics
-# rewrites every wire into its own order and drops the patches that
-# detailed routing adds for minimum area: on run r15's route, 89,290 patch
-# rectangles in the written DEF became 0. That was the cause of the
-# minimum area faults of run r16 (its round extracted again after its
-# second route, 19,668 faults in sign-off's routing check), and, in the
-# round tried on run r15, of the non-orthogonal wires that stopped detailed
-# routing (DRT-1010) and of the 458,109 violations that it counted against
-# the old wires.
-#
-# Repair rebuffers along Steiner trees: a database read from a file has no
-# global routes, and with global routing parasitics every rebuffering failed
-# on run r15 (RSZ-0075). Nets that repair leaves alone keep the extraction.
-#
-# Three ways of routing after repair were tried on run r17's route. A new
-# global route of the whole design and a detailed route of everything
-# (run r17's record) met hold but left setup at -0.932 ns, because other
-# nets came out longer on their new global routes. Routing only the
-# changed nets among the kept wires stood at 485 Metal2 shorts after 14
-# passes, and ripping up the nets of those shorts and routing them again
-# left 524. The round therefore keeps every unchanged net's guides, which
-# global routing leaves alone, and routes all nets again in detail along
-# them: on run r17's route that gave the same setup after routing as
-# sign-off read (-0.328 ns), hold met, and no routing fault.
-#
-# The round runs up to ECO_ROUNDS times, each on the extraction of the
-# database that the round before wrote, and stops early when setup and hold
-# are met at both corners with no antenna net. One round on run r17's route
-# left -0.280 ns over 12 endpoints and one antenna net (run r18); a second
-# round on that result, run in a stage of its own at four threads, left
-# -0.145 ns over 2 endpoints, hold met and no antenna net, on its own
-# extraction.
-
-# Extract a database in a process of its own and read the result for both
-# corners. Sign-off scales the extracted capacitance by 1.12 at the slow
-# corner and by 0.88 at the fast one, through the SPEF's capacitance unit,
-# and each corner reads a copy with the same unit.
+# Extract in a separate process. In the routing session extract_parasitics
+# rewrites every wire and drops the minimum-area patches of detailed
+# routing. Each corner reads a copy with sign-off's capacitance scaling.
 proc eco_extract { odb } {
   set spef $::env(RESULTS_DIR)/5_3_eco.spef
   set script $::env(RESULTS_DIR)/5_3_eco_extract.tcl
@@ -127,20 +86,11 @@ proc eco_net_pins { } {
 }
 
 # Balance the clock tree on the routed extraction
-# The tree's pads (flow/cts_repair.tcl) match each clock gate and leaf
-# buffer tree to the latest one on placement estimates. The routed trees
-# drift from those: on run r21's sign-off extraction one gate copy whose
-# tree crosses a memory row reached 3.034 ns with three pads ahead of it,
-# eight more trees ended above 2.83 ns, and the memory clock pins started at
-# 2.231 ns, so the insertion delay missed 3.0 ns and the skew 0.6 ns. This
-# step reads the latest register sink below each register tree on the
-# extraction and takes pads out of the trees that end above the bound: the
-# skew limit above the earliest memory clock pin, or the insertion limit,
-# whichever is lower, less a margin for routing them again. A tree keeps its
-# first pad, whose input net is the shared branch wire; the pads after it
-# are private nets beside the tree's driver, so only those short nets are
-# routed again. Memory trees keep their schedule. Returns the names of the
-# nets whose wires were removed.
+# Take pads out of every register tree whose latest sink ends above the
+# lower of the insertion limit and the earliest memory clock pin plus the
+# skew limit, less a margin for routing again. Each tree keeps its first pad,
+# which sits on the shared branch wire, so only short nets beside the driver
+# are routed again. Memory trees keep their schedule.
 proc eco_clock_balance { } {
   set block [ord::get_db_block]
   set insertion_limit 3.0
@@ -347,9 +297,9 @@ proc eco_legalize { block placed } {
   return [lmap entry $free { lindex $entry 0 }]
 }
 
-# Estimate again the nets of the given cells, except clock nets
-# Repair keeps its estimates up to date only while it runs: cells that
-# legalization moves afterwards keep the estimates of their places before.
+# Estimate the nets of legalized cells again, except clock nets
+# Repair updates estimates only while it runs, so cells that legalization
+# moves keep the estimates of their old places.
 proc eco_estimate_nets { insts clock_nets } {
   set names {}
   foreach inst $insts {
@@ -368,19 +318,15 @@ proc eco_estimate_nets { insts clock_nets } {
     est::estimate_parasitic_net [get_nets $name]
     incr count
   }
-  # The timer does not see new estimates until its delays are invalidated
-  # (seen on run r19's placed database: a load pin's slew stayed at 0.298 ns
-  # after its cell moved 300 um and its net was estimated again, and read
-  # 0.663 ns, as a full estimate gives, once the delays were invalidated)
+  # The timer ignores new estimates until its delays are invalidated
   sta::delays_invalid
   puts "ECO: estimates of $count nets of legalized cells made again"
 }
 
-# Repair the nets whose drivers are constant, by name
-# repair_design passes over a driver whose output a tie cell holds constant,
-# even when its net breaks the slew limit: on run r19 three such nets, 580 um
-# long, kept transitions of up to 4.3 ns at sign-off. The nets are found by
-# walking forward from the tie cells through every constant output.
+# Repair the nets whose drivers are constant
+# repair_design skips a driver that a tie cell holds constant, even when its
+# net breaks the slew limit, so those nets are found from the tie cells and
+# repaired by name.
 proc eco_repair_constant_nets { } {
   set ties [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_tie*" *]
   set frontier [get_nets -quiet -of_objects [get_pins -quiet -of_objects $ties -filter "direction == output"]]
@@ -422,15 +368,11 @@ if { ![string is integer -strict $::env(ECO_ROUNDS)] || $::env(ECO_ROUNDS) < 1 }
 }
 set eco_input $::env(RESULTS_DIR)/5_2_route.odb
 for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } {
-  # Timing before repair, on the routed database that this stage read or
-  # that the round before wrote
+  # Time the round's input before repair
   puts "ECO round $eco_round: extracting $eco_input"
-  # A round leaves nets whose estimates are marked out of date (the
-  # antenna diodes, the legalized cells), and repair then refuses to start
-  # (EST-0104, in the second round on run r19's route). A placement
-  # estimate of every net clears that mark; the extraction read next
-  # replaces it on every net, as the report before repair shows (it equals
-  # the round before's report after).
+  # Estimate every net from the second round on, or repair refuses to start
+  # on the nets that the round before left marked out of date (EST-0104).
+  # The extraction then replaces the estimates.
   if { $eco_round > 1 } {
     estimate_parasitics -placement
   }
@@ -438,16 +380,10 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   set_propagated_clock [all_clocks]
   eco_report "round $eco_round before"
 
-  # Balance the clock tree on the first round's extraction, before the
-  # repair reads it. The nets that it changed are a few microns long,
-  # beside their tree's driver, and are timed without wire until they are
-  # routed again (an estimate of them here stopped with a segmentation fault
-  # in the estimator's cut resistance, on run r21's route). It runs in the
-  # first round only: in the second, after the placement estimate above,
-  # the changed nets left the estimator's state inconsistent and repair
-  # stopped (EST-0104), seen on a trial on run r21's route, where the first
-  # round had taken insertion and skew to 2.786 and 0.571 ns on its own
-  # extraction and the second would have taken out one more pad.
+  # Balance the clock tree in the first round only
+  # Its changed nets are timed without wire until they are routed again,
+  # because an estimate of them crashes the estimator. In a second round they
+  # leave the estimator inconsistent and repair stops with EST-0104.
   set clock_eco_nets {}
   if { $eco_round == 1 } {
     set clock_eco_nets [eco_clock_balance]
@@ -458,11 +394,9 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   }
 
   # Keep the clock tree
-  # Mark the clock nets dont_touch and bar the registers, latches and clock
-  # gates from resizing. Marking the cells themselves dont_touch is not
-  # possible, because repair then stops (RSZ-3006) at a clock gate's enable or
-  # a register's D pin that it has to buffer. The clock nets are compared after
-  # repair.
+  # Mark the clock nets dont_touch and bar the sequential cells from resizing.
+  # Marking the cells dont_touch instead makes repair stop with RSZ-3006
+  # where it must buffer an enable or a D pin.
   set clock_nets [lmap net [sta::find_all_clk_nets] { $net getName }]
   set marked {}
   foreach name $clock_nets {
@@ -484,34 +418,27 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
     }
   }
 
-  # Repair design rules, then timing. Margins of 10% on slew and capacitance
-  # and 0.1 ns on setup leave room for the new routes. The transition bound of
-  # global routing holds here too, since the kit's 2.5 ns lets small cells
-  # drive long wires. Repair runs outside incremental global routing: inside
-  # it, repair_timing stopped with GRT-0703 (no segment at a pin) on run r15's
-  # route, and with GRT-0228 (edge usage 65535) in the round of run r16.
+  # Repair design rules, then timing
+  # Repair runs on placement parasitics outside incremental global routing.
+  # A database read from a file has no global routes, so rebuffering fails
+  # on global routing parasitics (RSZ-0075), and incremental global routing
+  # stopped repair with GRT-0703 and GRT-0228.
   source $::env(ECO_ROUTE_LAYERS_TCL)
   est::set_parasitics_src placement
   log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
   eco_repair_constant_nets
-  # Hold from scan_enable is left to scripts/check_scan_enable.tcl, which
-  # times the pin's window with the real stagger step at both corners and
-  # passed hold on run r17. The flow's constraints give the pin an earliest
-  # change 2.0 ns after the falling edge because they bypass the step, and
-  # with that, hold repair here put a 1.34 ns delay cell at the pin, in front
-  # of every scan flop's SCE, and setup from the pin fell from -0.062 to
-  # -0.346 ns (run r17's route).
+  # Leave hold from scan_enable to scripts/check_scan_enable.tcl, which times
+  # the pin with the real stagger step. With the flow's early bound on the
+  # pin, hold repair put a 1.34 ns delay cell in front of every SCE (run r17).
   set_false_path -hold -from [get_ports scan_enable]
-  # The margin covers the difference between the estimates that repair reads
-  # on the changed nets and their detailed routes: with 0.15 ns, the sweep
-  # paths came out 0.33 to 0.48 ns worse after routing than repair had them.
+  # The setup margin covers the gap between the estimates of the changed nets
+  # and their detailed routes. At 0.15 ns the sweep paths still came out 0.33
+  # to 0.48 ns worse after routing.
   log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
   set free [eco_legalize $block $placed]
-  # Legalization can move a cell far from where repair put or found it,
-  # which repair did not see. Its nets are estimated again where it stands,
-  # and design rules are repaired once more on those estimates, with only
-  # the cells that this adds left free in a second legalization.
+  # Estimate and repair again where legalization moved cells far from where
+  # repair saw them, and legalize only the cells that this adds
   eco_estimate_nets $free $clock_nets
   set placed_again [dict create]
   foreach inst [$block getInsts] {
@@ -563,12 +490,9 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
 
   eco_report "round $eco_round repaired"
 
-  # Route the changed nets globally, and keep the global routes of the others
-  # The routed database keeps the guides of every net. Global routing skips
-  # every net that has wires and leaves its guides as they are (seen on run
-  # r17's route), so it routes here only the changed nets, whose wires were
-  # removed above. Global routing counts the kept wires as used, so the layer
-  # adjustments that stand for detailed routing's losses are left out.
+  # Route the changed nets globally
+  # Global routing skips every net that has wires and keeps its guides. The
+  # layer adjustments are cleared, since the kept wires already count as used.
   foreach net $changed_nets {
     $net clearGuides
   }
@@ -592,13 +516,9 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   }
 
   # Route every net again in detail, along its guides
-  # Detailed routing in a new session cannot move kept wires: with only the
-  # changed nets routed among them, it stood at 485 Metal2 shorts after 14
-  # passes on run r17's route, mostly where a new or resized cell lay under a
-  # kept wire, and ripping up the nets named in the shorts and routing them
-  # again left 524. Every signal wire is therefore removed and the whole design
-  # routed again in detail, each unchanged net along its own guides, so that
-  # its route stays close to the one whose extraction repair read.
+  # A new session cannot move kept wires, so routing only the changed nets
+  # among them leaves shorts on Metal2 (run r17). Every signal wire is
+  # removed, and each unchanged net is routed along its own guides.
   set destroyed 0
   foreach net [$block getNets] {
     if { [$net isSpecial] } {
@@ -645,8 +565,7 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_round$eco_round.log]
   puts "ECO round $eco_round antennas: $antennas nets after $rounds rounds"
 
-  # Timing after repair, on an extraction of the routed result made in a
-  # process of its own
+  # Time the result on its own extraction
   set eco_input $::env(RESULTS_DIR)/5_3_eco_round$eco_round.odb
   orfs_write_db $eco_input
   eco_extract $eco_input
@@ -656,9 +575,8 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3 \
     > $::env(REPORTS_DIR)/5_3_eco_hold_round$eco_round.rpt
 
-  # Judge the routing
-  # The report is read rather than the router's count, because a stale or
-  # missing report must not pass.
+  # Judge the routing from the report, since a stale or missing report must
+  # not pass
   if { ![file exists $drc_report] } {
     puts "eco: FAIL"
     utl::error FLW 983 "Detailed routing wrote no report at $drc_report."
@@ -669,9 +587,8 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   puts "ECO round $eco_round detailed route: $violations violations"
   set routed [design_is_routed -verbose]
   puts "ECO round $eco_round routed: [expr { $routed ? "yes" : "no" }]"
-  # Unrouted nets stop the flow. Routing faults are reported and left to the
-  # sign-off run's routing and DRC checks, so that a nearly clean ECO still
-  # reaches GDS and sign-off.
+  # Stop on unrouted nets only. Routing faults are left to sign-off's routing
+  # and DRC checks, so a nearly clean result still reaches GDS.
   if { !$routed } {
     puts "eco: FAIL"
     utl::error FLW 984 "Detailed routing after repair left unrouted nets and $violations violations."

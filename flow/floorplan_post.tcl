@@ -16,8 +16,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 scan_replace
 
 # Tie each scan enable to the scan_enable port and loop each scan input back
-# from its own output until the chains are stitched after global placement.
-# That keeps every scan pin driven and timed without tie cells.
+# from its own output until the chains are stitched, so that every scan pin
+# is driven and timed without tie cells.
 set block [ord::get_db_block]
 set enable [$block findNet scan_enable]
 if { $enable == "NULL" } {

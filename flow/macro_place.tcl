@@ -91,9 +91,8 @@ dict for {slot inst} $memories {
 }
 
 # Hold cells to 30% of the area in the channels between neighbouring
-# memories of a row. Filled to the placement density, these channels left
-# no room for the routes that cross the macro rows vertically, and global
-# routing overflowed at their mouths.
+# memories of a row, to leave room for the routes that cross the macro rows
+# vertically
 set channel_density 30
 foreach {row orientation slots} $rows {
   set row_memories [lmap slot $slots { if { $slot == "" } { continue } ; dict get $memories $slot }]

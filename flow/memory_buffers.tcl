@@ -1,13 +1,10 @@
 # Memory pin buffers
 
-# A memory output drives a buffer at its pin, and a memory input whose driver
-# stands farther than memory_buffer_reach from the pin gets a buffer at the
-# pin. The memories' pins are rated for 64 fF and, at the typical and fast
-# corners, for 0.476 and 0.38 ns of transition, below the kit's cell limits
-# that repair works to, so a long wire at a memory pin broke both (run r19:
-# 70.78 fF at bank4 A_DOUT[3], 0.481 ns at rec1 A_ADDR[4]). The short net
-# between pin and buffer is dont_touch, so repair neither removes the buffer
-# nor hangs other loads on it.
+# Buffer every memory output at its pin, and every memory input whose driver
+# stands farther than memory_buffer_reach. The memory pins are rated for
+# 64 fF and, at the typical and fast corners, 0.476 and 0.38 ns, below the
+# kit's cell limits that repair works to. The short net to the pin is
+# dont_touch, so repair neither removes the buffer nor hangs loads on it.
 set memory_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set memory_buffer_reach 50.0
 set memory_buffer_standoff 13.0

@@ -1,15 +1,8 @@
 # Wire parasitics for the flow's estimates
 
-# Sign-off extracts the slow corner with 1.12 times the nominal capacitance
-# and the fast corner with 0.88 times (the *C_UNIT of its SPEF files), on
-# top of the nominal values that the kit's layer table correlates to. The
-# flow's estimates at placement, after the tree and at global routing took
-# the nominal table at both corners, so repair worked to a slow corner 12%
-# lighter than sign-off's: on run r15's routed design, the nominal
-# extraction read -2.967 ns where sign-off read -3.739 ns, and the scaled
-# copies equalled sign-off. Scale every layer, via-free wire estimate and
-# clock wire estimate per corner here; resistance stays nominal, as
-# sign-off's R_UNIT does.
+# Scale the capacitance of every layer, via-free wire and clock wire estimate
+# per corner as sign-off scales its extraction (1.12 slow, 0.88 fast, in the
+# SPEF's *C_UNIT). Resistance stays nominal, as sign-off's R_UNIT does.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set parasitics_stream [open $::env(PLATFORM_DIR)/setRC.tcl]

@@ -1,8 +1,7 @@
 # Repair after antenna repair
 
-# Repair design rules and timing once more. The jumpers and diodes of
-# antenna repair moved a setup miss from -0.345 ns to -1.078 ns, mostly
-# through an a21oi_1 in an extractor left on 233 fF (run r13).
+# Repair design rules and timing once more, since the jumpers and diodes of
+# antenna repair load the paths (run r13)
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental

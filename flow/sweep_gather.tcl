@@ -1,33 +1,18 @@
 # Gather the sweep control's pipeline before a second global placement
 
-# The class, rank and selection stages of sweep_ctrl form one wide pipeline
-# (the 128-position class vector, its run start search and the run ranks).
-# From the centre start, the placer spread them over all three logic bands,
-# 1,300 um across and 1,400 um up (run r15: vec_piece registers in band CD
-# and band AB, vec_count and vec_pair in all three bands, about 4,500 of
-# their 9,700 cells in band AB), so that their nets cross the memory rows
-# through the channels, and routing took them round the rows (r15: 337 fF
-# on a nand2_1 of the worst path at global routing, r16: 616 fF after the
-# second route). The placer's own regions do not serve here: with the
-# memories in the core, a fence in band CD got a negative free area
-# (GPL-0302, density -0.08) and diverged (GPL-0305).
-#
-# So this step moves those cells into band CD beside the sweep channel, in
-# the same order in x and in y as the first placement had them, and places
-# the whole design again from there. The step buffer (head words and slots)
-# stays where it was, beside the memories that fill it. In a trial without
-# timing on run r15's placement, the second placement left about 700 of
-# the cells in band AB.
+# Move the class, rank and selection stages of sweep_ctrl into band CD
+# beside the sweep channel, in their order in x and y, and place the design
+# again. The placer spreads that pipeline over all three logic bands, and
+# its nets then detour round the memory rows. A fence region cannot be used
+# with the memories in the core (GPL-0302, then GPL-0305). The step buffer
+# stays beside the memories that fill it.
 
 set gather_block [ord::get_db_block]
 set gather_dbu [$gather_block getDbUnitsPerMicron]
 
-# Give each tied input a tie cell of its own beside it. The floorplan's tie
-# repair left 117 sweep control ties driving 9 to 21 pins across the
-# extractors, the gather took them into band CD, and the cells with a tied
-# input followed them there, 580 um from their other loads (run r19). Repair
-# skips a driver whose output the tie makes constant, so those nets kept
-# transitions of up to 4.3 ns.
+# Give each tied input a tie cell of its own beside it. A tie shared with
+# the gathered cells would draw its other loads into band CD, away from
+# their other nets, and repair skips drivers that a tie holds constant.
 set gather_ties 0
 foreach inst [$gather_block getInsts] {
   set master [$inst getMaster]
