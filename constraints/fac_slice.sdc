@@ -202,19 +202,15 @@ if { $scan_modes } {
 }
 
 # The flow has no group clocks, so it takes the scan ports on the two edges
-# of scan_clk. It also times scan_enable as the tester drives it: the pin
-# changes from 22.0 ns after the rising edge of scan_clk, after the group 3
-# edge at its registers at every corner, until 1 ns before the next rising
-# edge, and must reach every scan flop before that edge. Sign-off holds
-# scan_enable by case analysis, and scripts/check_scan_enable.tcl times the
-# window with the delayed group edges.
-# The flow's constraints bypass the step D (the select latches hold the
-# capture setting), so the group 3 edge comes here D early. The earliest
-# change of scan_enable is therefore given as 2.0 ns after the falling edge
-# instead of the pin's 9.5 ns: 9.5 ns less D, which was 7.1 ns at the slow
-# corner on run r14, less 0.4 ns of margin. Hold repair then delays
-# scan_enable to the falling groups until it passes the group 3 edge. The
-# latest change stays at the pin's 11.5 ns.
+# of scan_clk. It times scan_enable as the tester drives it, from 22.0 ns
+# after the rising edge of scan_clk until 1 ns before the next, and the pin
+# must reach every scan flop before that edge. Sign-off holds scan_enable by
+# case analysis, and scripts/check_scan_enable.tcl times the window with the
+# delayed group edges.
+# The flow bypasses the step D, so the group 3 edge comes D early here. The
+# earliest change is therefore given as 2.0 ns after the falling edge instead
+# of the pin's 9.5 ns, which is 9.5 ns less D (7.1 ns at the slow corner in
+# run r14) less 0.4 ns of margin. The latest change stays at 11.5 ns.
 if { $mode == "flow" } {
   set_input_delay -clock scan_clk -max 12.0 $rising_scan_inputs
   set_input_delay -clock scan_clk -min 0.0 $rising_scan_inputs
@@ -226,11 +222,10 @@ if { $mode == "flow" } {
   set_output_delay -clock scan_clk -clock_fall -min 0.0 $falling_scan_outputs
   set_input_delay -clock scan_clk -clock_fall -max 11.5 [get_ports scan_enable]
   set_input_delay -clock scan_clk -clock_fall -min 2.0 [get_ports scan_enable]
-  # The gates of the two select latches come through D here, so the early
-  # change above does not apply to them: with it alone, hold repair after
-  # the tree left select latch 3 at -2.56 ns with 2.3 ns of delay cells
-  # before it. Their hold against the pin's 9.5 ns is timed with the real D
-  # at both corners by scripts/check_scan_enable.tcl.
+  # The select latch gates come through D, so the early change above does not
+  # apply to them, and hold repair would put delay cells before them. Their
+  # hold against the pin's 9.5 ns is timed with the real D at both corners by
+  # scripts/check_scan_enable.tcl.
   set_false_path -hold -from [get_ports scan_enable] -to [get_pins u_clock_ctrl/u_select_latch*/D]
 }
 
@@ -249,14 +244,13 @@ if { $mode in {func bist shift capture} } {
 }
 
 # Clock gate enables in shift
-# The kit's clock gate latches GATE or SCE (an OR ahead of its latch in the
-# cell's model). The logic gates take test_mode on SCE, which is 1 in shift,
-# so they pass every edge and GATE is not captured. The memory port gates
-# take 0 on SCE and are closed in the scan modes, with GATE held at 0. The
-# Liberty times GATE whatever SCE holds, and the paths into GATE between the
-# staggered groups showed setup and hold misses of up to the step D (run
-# r15). scripts/check_scan_enable.tcl fails unless every gate has SCE at 1
-# or GATE at 0 in this mode.
+# The kit's clock gate latches GATE or SCE, and its Liberty times GATE
+# whatever SCE holds. The logic gates take test_mode on SCE, which is 1 in
+# shift, so they pass every edge. The memory port gates take 0 on SCE and
+# have GATE held at 0 in the scan modes. GATE is therefore not captured, and
+# the paths into it between the staggered groups would show misses of up to
+# the step D. scripts/check_scan_enable.tcl fails unless every gate has SCE
+# at 1 or GATE at 0 in this mode.
 if { $mode == "shift" } {
   set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
   set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]

@@ -1,11 +1,5 @@
 # Floorplan and scan check
 
-# Run in openroad with the flow's settings in the environment, and with
-# CHECK_ODB (placed database), CHECK_START_ODB (floorplan database),
-# CHECK_GRID_ODB (database with the grid) and CHECK_SIGNOFF (sign-off
-# configuration) set. Any failure, or a check that cannot be evaluated,
-# makes it exit 1.
-
 set failures 0
 set passes 0
 set unchecked {}

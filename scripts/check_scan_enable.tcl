@@ -475,12 +475,11 @@ if { $setup_worst != "" && $hold_worst != "" } {
 }
 
 # Shift to capture transition
-# In the last shift cycle groups 1 and 3 launch on their delayed edges, and
-# in the capture cycle, after a period with scan_clk held low, every group
-# captures on its undelayed edge. Neither sign-off mode times this, because
-# shift cuts the D inputs and capture has no delay. The launch side uses the shift mode group clocks, and
-# groups 1 and 3 capture on clocks of their own at the group roots that carry
-# the undelayed source latency.
+# Groups 1 and 3 launch the last shift on their delayed edges, and every
+# group captures on its undelayed edge after a period with scan_clk low.
+# Neither sign-off mode times this, because shift cuts the D inputs and
+# capture has no delay. Groups 1 and 3 capture here on clocks of their own
+# that carry the undelayed source latency.
 puts "Timing the shift to capture transition"
 flush stdout
 set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] \

@@ -155,13 +155,10 @@ set source_edge {0 ^ 1 ^ 2 v 3 v}
 set source_time {0 0.0 1 0.0 2 12.5 3 12.5}
 
 # Sort what each root clocks into registers and other clock pins, through
-# buffers, inverters and clock gates. Latches (the lockups) are not counted,
-# nor the antenna diodes that routing hangs on clock nets: a diode's input
-# clocks nothing. Counted as clock pins (up to run r21), the diodes beside
-# the group root outputs gave the earliest edges of groups 0, 1 and 3, up
-# to 0.5 ns ahead of any register.
-# Note that the memory clock gates are held off in the scan modes, so no
-# memory clock pin is reached.
+# buffers, inverters and clock gates. Lockup latches are not counted, nor
+# the antenna diodes that routing hangs on clock nets, since a diode's input
+# clocks nothing. The memory clock gates are held off in the scan modes, so
+# no memory clock pin is reached.
 set tree 0
 set registers [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {

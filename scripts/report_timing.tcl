@@ -1,9 +1,7 @@
 # Placed timing report
 
-# Time a placed database in one sign-off mode (TIMING_MODE, default func)
-# with placement parasitics and ideal clocks, and print the figures for the
-# run table and the worst paths with the unit at each end. Run it in openroad
-# with the flow's settings in the environment and TIMING_ODB set.
+# Time one sign-off mode (TIMING_MODE, default func) with placement
+# parasitics and ideal clocks
 set mode [expr { [info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func" }]
 set ::env(SIGNOFF_MODE) $mode
 source $::env(SCRIPTS_DIR)/util.tcl
