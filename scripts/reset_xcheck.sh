@@ -3,27 +3,54 @@
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-usage="usage: scripts/reset_xcheck.sh [--netlist FILE] [--selftest]"
+usage="usage: scripts/reset_xcheck.sh [--netlist FILE | --final FILE] [--selftest CASE]"
 
 netlist=""
-selftest=0
+kind=rtl
+case_file=""
 while [ $# -gt 0 ]; do
     case "$1" in
-        --netlist) netlist="${2:-}"; shift 2 || { echo "$usage"; exit 2; } ;;
-        --selftest) selftest=1; shift ;;
+        --netlist|--final)
+            [ $# -ge 2 ] || { echo "$usage"; exit 2; }
+            netlist="$2"
+            kind=netlist
+            [ "$1" = --final ] && kind=final
+            shift 2 ;;
+        --selftest)
+            [ $# -ge 2 ] || { echo "$usage"; exit 2; }
+            case_file="$2"
+            shift 2 ;;
         *) echo "$usage"; exit 2 ;;
     esac
 done
 
-work="${XCHECK_WORK:-$root/build/checks/reset_xcheck}"
-[ "$selftest" = 1 ] && work="$work/selftest"
+work="${XCHECK_WORK:-$root/build/checks/reset_xcheck}/$kind"
 cycles="${XCHECK_CYCLES:-500}"
 limit="${XCHECK_TIMEOUT:-600}"
-case_file="$root/tests/cases/xcheck_lane0_no_reset.sed"
 bench="$root/tests/reset_xcheck/reset_xcheck_tb.sv"
+cell_scan="$root/tests/reset_xcheck/netlist_cells.py"
 
 name="reset_xcheck"
-[ "$selftest" = 1 ] && name="reset_xcheck self-test"
+if [ -n "$case_file" ]; then
+    name="reset_xcheck self-test"
+    work="$work/selftest_$(basename "$case_file" .sed)"
+fi
+
+# items of the bench, each judged in each bist_mode
+items=(lane0_ready lane1_ready live_valid bulk_in_ready bulk_out_valid rec_valid rec_last
+       bist_done bist_fail status live_data rec_data bulk_out_data)
+
+# Items that take no sample, by bist_mode, with the reason. Any other item
+# without a sample fails. The bench sends one STATUS command and nothing
+# else, so the reset of rec_data and bulk_out_data is not checked.
+declare -A no_sample_reason=(
+    ["0 rec_data"]="the STATUS command makes no record"
+    ["0 bulk_out_data"]="the STATUS command unloads no bitmap"
+    ["1 status"]="no command is sent in bist_mode"
+    ["1 live_data"]="no command is sent in bist_mode, so no live word leaves"
+    ["1 rec_data"]="rec_valid is held low in bist_mode"
+    ["1 bulk_out_data"]="bulk_out_valid is held low in bist_mode"
+)
 
 fail() {
     echo "FAIL  $*"
@@ -47,7 +74,7 @@ memories="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 models=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
         "$memories/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
         "$memories/RM_IHPSG13_2P_512x32_c2_bm_bist.v")
-for file in "${models[@]}" "$bench"; do
+for file in "${models[@]}" "$bench" "$cell_scan"; do
     [ -r "$file" ] || fail "cannot read $file"
 done
 
@@ -57,6 +84,7 @@ if [ -n "$netlist" ]; then
     design=("$netlist")
     top_file="$netlist"
     label="netlist $netlist"
+    [ "$kind" = final ] && label="final netlist $netlist"
 else
     mapfile -t design < <(python3 -c '
 import json, sys
@@ -76,16 +104,33 @@ for name in config["files"]:
     label="RTL of design.json"
 fi
 mkdir -p "$work" || fail "cannot create $work"
+rm -f "$work"/*.log
 echo "reset_xcheck: $label, kit cell models and the kit SRAM model (FUNCTIONAL), $cycles cycles"
 
+# Keep fill, decap and antenna cells in the netlist. Their kit models have
+# no output, so they drive no net and cannot hide or make an unknown.
+if [ -n "$netlist" ]; then
+    python3 "$cell_scan" "$netlist" "${models[@]}" || fail "the kit models do not cover $netlist"
+fi
+
 # put the bad case into a copy of the top file
-if [ "$selftest" = 1 ]; then
+if [ -n "$case_file" ]; then
     [ -r "$case_file" ] || fail "cannot read $case_file"
+    case "$(basename "$case_file")" in
+        xcheck_lane0_no_reset.sed) expect='^FAIL  lane0_ready '; lines=1 ;;
+        xcheck_final_lane0_no_reset.sed) expect='^FAIL  lane0_ready '; lines=any ;;
+        xcheck_live_valid_stuck.sed) expect='^FAIL  live_data: no sample'; lines=1 ;;
+        *) fail "no expected result for $(basename "$case_file")" ;;
+    esac
     copy="$work/$(basename "$top_file").case"
     sed -f "$case_file" "$top_file" > "$copy" || fail "cannot apply $case_file"
     changed=$(diff "$top_file" "$copy" | grep -c '^>')
-    [ "$changed" = 1 ] || fail "$(basename "$case_file") changed $changed lines of $top_file, expected 1"
-    echo "reset_xcheck: self-test with $(basename "$case_file") applied to a copy of $top_file"
+    if [ "$lines" = any ]; then
+        [ "$changed" -gt 0 ] || fail "$(basename "$case_file") changed no line of $top_file"
+    else
+        [ "$changed" = "$lines" ] || fail "$(basename "$case_file") changed $changed lines of $top_file, expected $lines"
+    fi
+    echo "reset_xcheck: self-test with $(basename "$case_file") applied to a copy of $top_file, $changed lines changed"
     for index in "${!design[@]}"; do
         [ "${design[$index]}" = "$top_file" ] && design[$index]="$copy"
     done
@@ -110,42 +155,68 @@ elif [ "$status" != 0 ]; then
 fi
 
 # simulate each mode from an unknown start
-if [ "$selftest" = 1 ]; then
+if [ -n "$case_file" ]; then
     modes=(0)
 else
     modes=(0 1)
 fi
+result_log="$work/result.log"
 verdict=PASS
+passed=0
+not_applicable=0
 for mode in "${modes[@]}"; do
     run_log="$work/bist_mode$mode.log"
     echo "reset_xcheck: running bist_mode $mode"
     timeout "$limit" vvp -n "$work/reset_xcheck.vvp" "+bist_mode=$mode" "+cycles=$cycles" 2>&1 | tee "$run_log"
     status=${PIPESTATUS[0]}
     if [ "$status" = 124 ]; then
-        echo "FAIL  bist_mode $mode timed out after $limit s"
+        echo "FAIL  bist_mode $mode timed out after $limit s" | tee -a "$result_log"
         verdict=FAIL
+        continue
     elif [ "$status" != 0 ]; then
-        echo "FAIL  bist_mode $mode: vvp exit $status"
+        echo "FAIL  bist_mode $mode: vvp exit $status" | tee -a "$result_log"
         verdict=FAIL
-    elif ! grep -q "^XCHECK PASS bist_mode=$mode\$" "$run_log"; then
-        grep -q "^XCHECK FAIL bist_mode=$mode" "$run_log" || echo "FAIL  bist_mode $mode: no result line in $run_log"
+        continue
+    elif ! grep -q "^XCHECK END bist_mode=$mode " "$run_log"; then
+        echo "FAIL  bist_mode $mode: the bench did not reach its end, see $run_log" | tee -a "$result_log"
         verdict=FAIL
-    elif grep -q '^FAIL' "$run_log"; then
-        echo "FAIL  bist_mode $mode: a FAIL line with a PASS result in $run_log"
-        verdict=FAIL
+        continue
     fi
+    grep -q '^FAIL' "$run_log" && verdict=FAIL
+
+    # judge each item
+    echo "reset_xcheck: items in bist_mode $mode"
+    for item in "${items[@]}"; do
+        reason="${no_sample_reason[$mode $item]:-}"
+        if grep -q "^FAIL  $item " "$run_log"; then
+            line="FAIL  $item: see $run_log"
+        elif grep -q "^NONE  $item " "$run_log" && [ -n "$reason" ]; then
+            line="N/A   $item: no sample, $reason"
+            not_applicable=$((not_applicable + 1))
+        elif grep -q "^NONE  $item " "$run_log"; then
+            line="FAIL  $item: no sample, where samples are expected"
+        elif grep -q "^PASS  $item " "$run_log"; then
+            line="PASS  $item"
+            passed=$((passed + 1))
+            [ -n "$reason" ] && line="$line, sampled although listed as taking no sample"
+        else
+            line="FAIL  $item: no result line"
+        fi
+        case "$line" in FAIL*) verdict=FAIL ;; esac
+        echo "$line" | tee -a "$result_log"
+    done
 done
 
-# a self-test passes only when the bench ran to its end and failed on lane0_ready
-if [ "$selftest" = 1 ]; then
-    run_log="$work/bist_mode0.log"
-    if grep -q '^XCHECK FAIL bist_mode=0' "$run_log" && grep -q '^FAIL  lane0_ready ' "$run_log"; then
-        echo "$name: PASS, the check failed on lane0_ready with the reset of lane 0 tied off, as it must"
+# a self-test passes only when the bench ran to its end and the expected item failed
+if [ -n "$case_file" ]; then
+    if grep -q '^XCHECK END bist_mode=0 ' "$work/bist_mode0.log" 2>/dev/null \
+        && cat "$work/bist_mode0.log" "$result_log" | grep -q "$expect"; then
+        echo "$name: PASS, the check failed with $(basename "$case_file") as it must (${expect#^})"
         exit 0
     fi
-    echo "$name: FAIL, the check did not fail on lane0_ready with the reset of lane 0 tied off"
+    echo "$name: FAIL, the check did not fail with $(basename "$case_file") (${expect#^})"
     exit 1
 fi
 
-echo "$name: $verdict ($label)"
+echo "$name: $verdict ($label), $passed items passed and $not_applicable not applicable over bist_mode ${modes[*]}"
 [ "$verdict" = PASS ]

@@ -8,6 +8,7 @@ module reset_xcheck_tb;
   localparam real SCAN_HALF = 12.5;
   localparam int RESET_CYCLES = 6;
   localparam int CONTROLS = 9;
+  localparam int PORTS = 3;
   localparam int REC_LAST = 6;
   localparam int STATUS_EDGE = 40;
   localparam logic [31:0] STATUS_COMMAND = 32'h8000_0004;
@@ -100,16 +101,44 @@ module reset_xcheck_tb;
     endcase
   endfunction
 
+  // data outputs, each checked while its valid is high
+  wire [PORTS-1:0] port_valid = {bulk_out_valid, rec_valid, live_valid};
+
+  function automatic string port_name(input int index);
+    case (index)
+      0: return "live_data";
+      1: return "rec_data";
+      default: return "bulk_out_data";
+    endcase
+  endfunction
+
+  function automatic bit port_unknown(input int index);
+    case (index)
+      0: return $isunknown(live_data);
+      1: return $isunknown(rec_data);
+      default: return $isunknown(bulk_out_data);
+    endcase
+  endfunction
+
+  function automatic string port_value(input int index);
+    case (index)
+      0: return $sformatf("%h", live_data);
+      1: return $sformatf("%h", rec_data);
+      default: return $sformatf("%h", bulk_out_data);
+    endcase
+  endfunction
+
   int cycles = 500;
   int edge_count = 0;
   int reset_bad [CONTROLS];
   int run_bad [CONTROLS];
   int run_first [CONTROLS];
+  int control_samples = 0;
   int unknown_samples = 0;
-  int data_samples = 0;
-  int data_bad = 0;
-  int live_words = 0;
+  int port_samples [PORTS];
+  int port_bad [PORTS];
   int failures = 0;
+  int no_sample = 0;
   bit released = 1'b0;
   bit checking = 1'b0;
   bit status_sent = 1'b0;
@@ -122,6 +151,7 @@ module reset_xcheck_tb;
   // sample the control outputs in the middle of each cycle
   always @(negedge clk) begin
     if (checking) begin
+      control_samples++;
       for (int i = 0; i < CONTROLS; i++) begin
         if ($isunknown(control[i])) begin
           if (run_bad[i] == 0) begin
@@ -143,27 +173,14 @@ module reset_xcheck_tb;
   // sample each data port while its valid is high
   always @(negedge clk) begin
     if (checking) begin
-      if (live_valid === 1'b1) begin
-        data_samples++;
-        live_words++;
-        if ($isunknown(live_data)) begin
-          data_bad++;
-          $display("  live_data = %h with live_valid high after E%0d", live_data, edge_count);
-        end
-      end
-      if (rec_valid === 1'b1) begin
-        data_samples++;
-        if ($isunknown(rec_data)) begin
-          data_bad++;
-          $display("  rec_data = %h with rec_valid high after E%0d", rec_data, edge_count);
-        end
-      end
-      if (bulk_out_valid === 1'b1) begin
-        data_samples++;
-        if ($isunknown(bulk_out_data)) begin
-          data_bad++;
-          $display("  bulk_out_data = %h with bulk_out_valid high after E%0d", bulk_out_data,
-                   edge_count);
+      for (int i = 0; i < PORTS; i++) begin
+        if (port_valid[i] === 1'b1) begin
+          port_samples[i]++;
+          if (port_unknown(i)) begin
+            port_bad[i]++;
+            $display("  %s = %s with its valid high after E%0d", port_name(i), port_value(i),
+                     edge_count);
+          end
         end
       end
     end
@@ -192,13 +209,17 @@ module reset_xcheck_tb;
              bist_mode, RESET_CYCLES, cycles);
     if (cycles < 2 * STATUS_EDGE) begin
       $display("FAIL  %0d cycles is too short, at least %0d are needed", cycles, 2 * STATUS_EDGE);
-      $display("XCHECK FAIL bist_mode=%0d", bist_mode);
+      $display("XCHECK END bist_mode=%0d failures=1 no_sample=0", bist_mode);
       $finish;
     end
     for (int i = 0; i < CONTROLS; i++) begin
       reset_bad[i] = 0;
       run_bad[i] = 0;
       run_first[i] = -1;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      port_samples[i] = 0;
+      port_bad[i] = 0;
     end
 
     // hold reset, then check that the control outputs are low
@@ -228,42 +249,52 @@ module reset_xcheck_tb;
     @(negedge clk);
     checking = 1'b0;
 
-    // report each output
+    // report each control output
     for (int i = 0; i < CONTROLS; i++) begin
       if (run_bad[i] != 0) begin
         failures++;
         $display("FAIL  %-15s unknown in %0d of %0d cycles after release, first after E%0d",
                  control_name(i), run_bad[i], edge_count, run_first[i]);
+      end else if (control_samples == 0) begin
+        no_sample++;
+        $display("NONE  %-15s no sample after release", control_name(i));
       end else if (reset_bad[i] == 0) begin
-        $display("PASS  %-15s known in reset and in every cycle to E%0d", control_name(i),
-                 edge_count);
+        $display("PASS  %-15s known in reset and in all %0d cycles to E%0d", control_name(i),
+                 control_samples, edge_count);
       end
     end
 
-    // report the status word and the data ports
-    if (!bist_mode && !status_sent) begin
+    // report the status word
+    if (bist_mode) begin
+      no_sample++;
+      $display("NONE  %-15s no STATUS command sent", "status");
+    end else if (!status_sent) begin
       failures++;
       $display("FAIL  %-15s the STATUS command never transferred on lane 0", "status");
-    end else if (!bist_mode && live_words == 0) begin
+    end else if (port_samples[0] == 0) begin
       failures++;
       $display("FAIL  %-15s no live word after the STATUS command", "status");
-    end else if (!bist_mode) begin
+    end else begin
       $display("PASS  %-15s live word returned for the STATUS command", "status");
     end
-    if (data_bad != 0) begin
-      failures++;
-      $display("FAIL  %-15s unknown in %0d of %0d samples with valid high", "data", data_bad,
-               data_samples);
-    end else begin
-      $display("PASS  %-15s known in all %0d samples with valid high", "data", data_samples);
+
+    // report each data output
+    for (int i = 0; i < PORTS; i++) begin
+      if (port_samples[i] == 0) begin
+        no_sample++;
+        $display("NONE  %-15s no sample, its valid never high", port_name(i));
+      end else if (port_bad[i] != 0) begin
+        failures++;
+        $display("FAIL  %-15s unknown in %0d of %0d samples with its valid high", port_name(i),
+                 port_bad[i], port_samples[i]);
+      end else begin
+        $display("PASS  %-15s known in all %0d samples with its valid high", port_name(i),
+                 port_samples[i]);
+      end
     end
     $display("reset_xcheck: data outputs may be unknown while their valid is low and are not checked then");
 
-    if (failures == 0) begin
-      $display("XCHECK PASS bist_mode=%0d", bist_mode);
-    end else begin
-      $display("XCHECK FAIL bist_mode=%0d, %0d failures", bist_mode, failures);
-    end
+    $display("XCHECK END bist_mode=%0d failures=%0d no_sample=%0d", bist_mode, failures, no_sample);
     $finish;
   end
 
