@@ -15,7 +15,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
 .PHONY: synth floorplan gpl place cts grt route finish check-floorplan check-floorplan-selftest check-chains \
   check-chains-selftest check-clock-tree check-clock-tree-selftest clock-segments clock-segments-selftest \
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
-  xcheck xcheck-netlist xcheck-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
+  xcheck xcheck-netlist xcheck-selftest xcheck-final xcheck-final-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
   layout-image model cases test signoff views views-selftest
 
 # Flow stages
@@ -159,16 +159,25 @@ check-hold-area-selftest: cts
 	@grep '^FAIL' $(SELFTEST)/hold_area.log
 	@echo "check-hold-area-selftest: the check failed on the padded database, as it must"
 
-# Four-state reset check on the RTL and on the synthesized netlist
+# Four-state reset check on the RTL, the synthesized and the final netlist
 xcheck:
 	scripts/reset_xcheck.sh
 
 xcheck-netlist: synth
 	scripts/reset_xcheck.sh --netlist $(RESULTS)/1_2_yosys.v
 
-# Show the reset check failing with the reset of lane 0 tied off
+xcheck-final: $(ROUTED_STAGE)
+	scripts/reset_xcheck.sh --final $(RESULTS)/6_final.v
+
+# Show the reset check failing with the reset of lane 0 tied off and with
+# the live stream held idle
 xcheck-selftest: synth
-	scripts/reset_xcheck.sh --selftest --netlist $(RESULTS)/1_2_yosys.v
+	scripts/reset_xcheck.sh --selftest tests/cases/xcheck_lane0_no_reset.sed --netlist $(RESULTS)/1_2_yosys.v
+	scripts/reset_xcheck.sh --selftest tests/cases/xcheck_live_valid_stuck.sed --netlist $(RESULTS)/1_2_yosys.v
+
+xcheck-final-selftest: $(ROUTED_STAGE)
+	scripts/reset_xcheck.sh --selftest tests/cases/xcheck_final_lane0_no_reset.sed --final $(RESULTS)/6_final.v
+	scripts/reset_xcheck.sh --selftest tests/cases/xcheck_live_valid_stuck.sed --final $(RESULTS)/6_final.v
 
 # Stagger of the shift group clocks
 STAGGER_NETLIST ?= $(RESULTS)/1_2_yosys.v
@@ -468,7 +477,7 @@ signoff: finish
 	@status=0; mkdir -p $(dir $(SIGNOFF_OUT)); rm -f $(SIGNOFF_OUT).log; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & pid=$$!; \
 	for check in "check-floorplan PLACED=$(RESULTS)/3_place.odb" "check-chains PLACED=$(ROUTED)" \
-	  "check-hold-area" xcheck xcheck-netlist "check-ir IR_ODB=$(ROUTED) IR_SPEF=$(ROUTED_SPEF)" gatesim-final \
+	  "check-hold-area" xcheck xcheck-netlist xcheck-final "check-ir IR_ODB=$(ROUTED) IR_SPEF=$(ROUTED_SPEF)" gatesim-final \
 	  shift-sim; do \
 	  if $(MAKE) --no-print-directory $$check ROUTED_STAGE=; then echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check"; status=1; fi; \
