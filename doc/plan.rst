@@ -792,9 +792,17 @@ the end of a run.
      - General
 
 The project's own checks stand beside the bench: the four-state reset check
-in Icarus (``make xcheck`` and ``xcheck-netlist``), the stagger separation
+in Icarus on the RTL and on the synthesized and final netlists (``make
+xcheck``, ``xcheck-netlist`` and ``xcheck-final``), the stagger separation
 (``make stagger``), the floorplan and chain checks, and the protocol models
 (``make model``). Each has a self-test on a bad input (``make selftest``).
+
+The reset check on the final netlist runs in sign-off only, and its
+self-test (``make xcheck-final-selftest``) is not part of ``make
+selftest``. An item of the reset check that takes no sample is reported as
+not applicable with its reason, and it fails unless the check lists it as
+expected. The bench sends only a STATUS command, so ``rec_data`` and
+``bulk_out_data`` are never sampled and their reset is not checked.
 
 Mutants run in CI. Two mutants have no test that can catch them, since
 neither is seen at a port under legal stimulus. The default draw at two

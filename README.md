@@ -59,7 +59,7 @@ marked as estimates rest on placement or global-routing parasitics.
 | Static IR drop, sweep with unload | 1.6% at the simulated power | 0.55% (VDD) | signoff ir |
 | `scan_enable` window at the pin | met at both corners | met | `make check-scan-enable` |
 | Shift simulation with delays | pass at both corners | pass | `make shift-sim` |
-| Four-state reset, RTL and netlist | no unknown control output | pass | `make xcheck`, `make xcheck-netlist` |
+| Four-state reset, RTL, synthesized and final netlist | no unknown control output, no unknown data word with its valid high | pass, final netlist of run r22 included (`rec_data` and `bulk_out_data` take no sample) | `make xcheck`, `make xcheck-netlist`, `make xcheck-final` |
 
 ## Status
 
