@@ -249,6 +249,25 @@ foreach name {ECO_ROUNDS ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_L
   }
 }
 
+# Fraction of the row area within a distance of a point that cells cover
+proc eco_row_fill { block point reach } {
+  lassign $point x y
+  set x0 [expr { $x - $reach }]
+  set y0 [expr { $y - $reach }]
+  set x1 [expr { $x + $reach }]
+  set y1 [expr { $y + $reach }]
+  set covered 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set width [expr { min($x1, [$box xMax]) - max($x0, [$box xMin]) }]
+    set height [expr { min($y1, [$box yMax]) - max($y0, [$box yMin]) }]
+    if { $width > 0 && $height > 0 } {
+      set covered [expr { $covered + double($width) * $height }]
+    }
+  }
+  return [expr { min(100.0, 100.0 * $covered / (4.0 * $reach * $reach)) }]
+}
+
 # Place the new and resized cells, with every other cell locked, and
 # return the cells that were free
 proc eco_legalize { block placed } {
@@ -264,9 +283,26 @@ proc eco_legalize { block placed } {
     }
   }
   puts "ECO: [llength $locked] cells locked, [llength $free] free, the others fixed"
+  # Lift the channel blockages while legalizing. The detailed placer treats
+  # their 30% as a full blockage, so a buffer that repair put on a net
+  # crossing a memory row went to the channel's end, up to 300 um away
+  # (run r22), where it no longer did its repair.
+  set channels {}
+  foreach blockage [$block getBlockages] {
+    if { [$blockage getMaxDensity] > 0 } {
+      set box [$blockage getBBox]
+      lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
   set_placement_padding -global -left $::env(ECO_CELL_PAD_IN_SITES) -right $::env(ECO_CELL_PAD_IN_SITES)
   detailed_placement
   set_placement_padding -global -left 0 -right 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1 density
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setMaxDensity $density
+  }
+  puts "ECO: [llength $channels] channel blockages lifted for legalization"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -287,58 +323,57 @@ proc eco_legalize { block placed } {
       incr far
     }
   }
-  if { [llength $moves] } {
-    puts [format "ECO legalization: largest move %.1f um (%s), %d of %d free cells moved more than 20 um" \
-      {*}[lrange [lindex $moves 0] 0 1] $far [llength $moves]]
-    foreach move [lrange $moves 1 4] {
-      puts [format "ECO legalization: moved %.1f um (%s)" {*}[lrange $move 0 1]]
-    }
-  }
-
   # Say where the far moves started: on a memory or its halo, in a
   # placement blockage, or among standard cells
-  set memories {}
+  set halo [expr { 10 * $dbu }]
+  set areas {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
       set box [$inst getBBox]
-      set halo [expr { 10 * $dbu }]
-      lappend memories [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+      lappend areas [list memory [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
         [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
     }
   }
-  set blockages {}
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+    set kind [expr { [$blockage getMaxDensity] > 0 ? "partial_blockage" : "blockage" }]
+    lappend areas [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set causes [dict create memory 0 blockage 0 partial_blockage 0 cells 0]
+  set far_moves {}
   foreach move $moves {
-    if { [lindex $move 0] <= 20.0 } {
+    lassign $move distance name from
+    if { $distance <= 20.0 } {
       break
     }
-    lassign [lindex $move 2] x y
+    lassign $from x y
     set cause cells
-    foreach box $memories {
-      lassign $box x0 y0 x1 y1
+    foreach area $areas {
+      lassign $area kind x0 y0 x1 y1
       if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
-        set cause memory
+        set cause $kind
         break
       }
     }
-    if { $cause == "cells" } {
-      foreach box $blockages {
-        lassign $box x0 y0 x1 y1 density
-        if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
-          set cause [expr { $density > 0 ? "partial_blockage" : "blockage" }]
-          break
-        }
-      }
-    }
     dict incr causes $cause
+    lappend far_moves [list $distance $name $from $cause]
   }
-  puts "ECO legalization: far moves from a memory or its halo [dict get $causes memory],\
-    a full blockage [dict get $causes blockage], a partial blockage [dict get $causes partial_blockage],\
-    standard cell rows [dict get $causes cells]"
+
+  if { [llength $moves] } {
+    puts [format "ECO legalization: largest move %.1f um (%s), %d of %d free cells moved more than 20 um" \
+      {*}[lrange [lindex $moves 0] 0 1] [llength $far_moves] [llength $moves]]
+    puts "ECO legalization: far moves from a memory or its halo [dict get $causes memory],\
+      a full blockage [dict get $causes blockage], a partial blockage [dict get $causes partial_blockage],\
+      standard cell rows [dict get $causes cells]"
+    foreach move [lrange $far_moves 0 4] {
+      lassign $move distance name from cause
+      lassign [[$block findInst $name] getLocation] x1 y1
+      puts [format "ECO legalization: moved %.1f um (%s) from %.1f %.1f (%s) to %.1f %.1f um, cells fill %.0f%% of the rows within 20 um of its start" \
+        $distance $name {*}[lmap value $from { expr { $value / double($dbu) } }] $cause \
+        {*}[lmap value [list $x1 $y1] { expr { $value / double($dbu) } }] \
+        [eco_row_fill $block $from [expr { 20 * $dbu }]]]
+    }
+  }
   return [lmap entry $free { lindex $entry 0 }]
 }
 

@@ -546,6 +546,10 @@ foreach kind {gate leaf memory} {
     lappend nets {*}[dict get $first nets]
     set from [arrival [dict get $first output]]
     set times [lmap sink [dict get $first sinks] { expr { [arrival $sink] - $from } }]
+    if { [llength $times] == 0 } {
+      puts "Note: $kind $name has no register or memory sink"
+      continue
+    }
     lappend tree_delays {*}$times
     lappend spreads [expr { [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] }]
   }
