@@ -8,3 +8,6 @@ source [file join $scan_dir memory_buffers.tcl]
 
 # Connect the supplies of the new cells
 global_connect
+
+# Spare cells, outside the chains
+source [file join $scan_dir spare_cells.tcl]
