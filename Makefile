@@ -74,7 +74,8 @@ check-chains: gpl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_chains.tcl RUN_LOG_NAME_STEM=check_chains \
 	  CHECK_ODB=$(PLACED) CHECK_CHAINS=$(RESULTS)/scan_chains.txt
 
-# Show the chain check failing with one lockup removed and one misclocked
+# Show the chain check failing with one lockup removed and one misclocked,
+# and with a register bypassed and a spare flop clocked but left unchained
 check-chains-selftest: gpl
 	@mkdir -p $(SELFTEST)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/chains_broken_crossing.tcl RUN_LOG_NAME_STEM=selftest_chains_build \
@@ -84,7 +85,15 @@ check-chains-selftest: gpl
 	grep -q 'groups 0 to 1 with 0 lockups' $(SELFTEST)/chains.log
 	grep -q 'scan_chain12_lockup1: clocked by 2, not by launching group 3' $(SELFTEST)/chains.log
 	grep -q '^FAIL  crossings ' $(SELFTEST)/chains.log
-	@echo "check-chains-selftest: the check failed on the removed and the misclocked lockup, as it must"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/chains_register_left_out.tcl RUN_LOG_NAME_STEM=selftest_left_out_build \
+	  SELFTEST_IN=$(PLACED) SELFTEST_OUT=$(SELFTEST)/chains_left_out.odb
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_chains.tcl RUN_LOG_NAME_STEM=selftest_left_out_check \
+	  CHECK_ODB=$(SELFTEST)/chains_left_out.odb CHECK_CHAINS=$(RESULTS)/scan_chains.txt > $(SELFTEST)/left_out.log 2>&1
+	grep -q '^FAIL  registers_on_chains .*missing.*lane0/' $(SELFTEST)/left_out.log
+	grep -q '^FAIL  registers_on_chains .*missing.*spare_.*_flop0' $(SELFTEST)/left_out.log
+	grep -q '^PASS  spare_flops ' $(SELFTEST)/left_out.log
+	@grep -h '^FAIL  registers_on_chains\|^PASS  spare_flops' $(SELFTEST)/left_out.log
+	@echo "check-chains-selftest: the check failed on the removed and the misclocked lockup, on the bypassed register and on the clocked spare flop, as it must"
 
 # Clock tree and hold buffers on the final database. The tree is measured
 # with the final extraction when ROUTED_SPEF names one.

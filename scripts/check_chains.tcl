@@ -52,11 +52,40 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
-# Sort the cells: registers, latches and what passes a signal unchanged
+# Sort the cells: registers, spare flops, latches and what passes a signal
+# unchanged. A spare flop is one named spare_* with every input tied low and
+# no net on its output. Once a change uses it, it counts as a register.
+proc is_spare_flop { inst } {
+  if { ![string match spare_* [$inst getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return 0
+    }
+    if { [$iterm isInputSignal] && [tie_master $iterm] != "sg13g2_tielo" } {
+      return 0
+    }
+  }
+  return 1
+}
+proc tie_master { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+    return ""
+  }
+  return [[[[$net getFirstOutput] getInst] getMaster] getName]
+}
 set registers [dict create]
+set spare_flops [dict create]
 foreach cell [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $cell]
-  if { ![[$inst getMaster] isBlock] } {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { [is_spare_flop $inst] } {
+    dict set spare_flops [$inst getName] $inst
+  } else {
     dict set registers [$inst getName] $inst
   }
 }
@@ -75,7 +104,7 @@ proc is_buffer { inst } {
   global buffer_masters
   return [dict exists $buffer_masters [[$inst getMaster] getName]]
 }
-puts "[dict size $registers] registers, [dict size $latches] latches"
+puts "[dict size $registers] registers, [dict size $latches] latches, [dict size $spare_flops] spare flops"
 
 # Find the group roots
 set roots [dict create]
@@ -274,6 +303,12 @@ check registers_on_chains {
     "[expr { [dict size $registers] - [llength $missing] }] of [dict size $registers] on a chain, missing [lrange $missing 0 3]" \
     "every register on exactly one chain"
 }
+check spare_flops {
+  set chained [lmap name [dict keys $spare_flops] { expr { [dict exists $on_chain $name] ? $name : [continue] } }]
+  report [expr { [llength $chained] == 0 }] spare_flops \
+    "[dict size $spare_flops] spare flops out of the chains on purpose (inputs tied low, Q open), [llength $chained] on a chain" \
+    "no spare flop on a chain"
+}
 
 # Group, length and ends of each chain. The constraints time the ports of
 # chains 0 to 7 on the rising edge of scan_clk and those of chains 8 to 15
@@ -325,13 +360,6 @@ check chain_balance {
 puts "\nCrossings"
 set crossing_types [dict create]
 set lockup_crossings {}
-proc tie_master { iterm } {
-  set net [$iterm getNet]
-  if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
-    return ""
-  }
-  return [[[[$net getFirstOutput] getInst] getMaster] getName]
-}
 check crossings {
   set bad {}
   set count 0
