@@ -13,7 +13,7 @@ SIGNOFF_CONFIG = signoff/fac_slice.toml
 PLACED ?= $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: synth floorplan gpl place cts grt route finish check-floorplan check-floorplan-selftest check-chains \
-  check-chains-selftest check-clock-tree check-clock-tree-selftest clock-segments clock-segments-selftest \
+  check-chains-selftest spare-report check-clock-tree check-clock-tree-selftest clock-segments clock-segments-selftest \
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
   xcheck xcheck-netlist xcheck-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
   layout-image model cases test signoff views views-selftest
@@ -73,6 +73,11 @@ check-floorplan-selftest: gpl
 check-chains: gpl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_chains.tcl RUN_LOG_NAME_STEM=check_chains \
 	  CHECK_ODB=$(PLACED) CHECK_CHAINS=$(RESULTS)/scan_chains.txt
+
+# Spare clusters, their cells by kind and the farthest register from them
+SPARE_ODB ?= $(PLACED)
+spare-report: gpl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report SPARE_ODB=$(SPARE_ODB)
 
 # Show the chain check failing with one lockup removed and one misclocked,
 # and with a register bypassed and a spare flop clocked but left unchained
