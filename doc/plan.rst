@@ -573,6 +573,128 @@ and r19 one round took setup from -0.679 to about -0.3 ns and met hold,
 and the second to -0.025 ns at one endpoint, with no antenna net (run
 r19).
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 has no spare cells. From the next base-layer build on, clusters
+of spare cells are placed after global placement, so that a later
+metal-only change can add a register bit and a few gates in any cone.
+``flow/spare_cells.tcl`` runs at the end of scan insertion, after the chains
+are stitched, so the spares are in no chain. Detailed placement legalizes
+them.
+
+Every cluster has the same generic mix, chosen before any change is known.
+
+.. list-table:: Cluster mix
+   :header-rows: 1
+   :widths: 30 30 15 25
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+   * - NAND2, NOR2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 29.03
+   * - NAND3, NOR3
+     - sg13g2_nand3_1, sg13g2_nor3_1
+     - 1 each
+     - 18.14
+   * - Inverter, buffer
+     - sg13g2_inv_1, sg13g2_buf_2
+     - 1 each
+     - 14.52
+   * - MUX2, XOR2
+     - sg13g2_mux2_1, sg13g2_xor2_1
+     - 1 each
+     - 32.66
+   * - AND-OR, OR-AND (inverting)
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - 18.14
+   * - Scan flop with reset
+     - sg13g2_sdfrbpq_1
+     - 1
+     - 63.50
+   * - Tie-low cells
+     - sg13g2_tielo
+     - 4
+     - 29.03
+   * - Cluster
+     -
+     - 17
+     - 205.03
+
+The 13 spares have 32 inputs, and every input is tied low by a tie cell of
+its own cluster, eight pins to a tie cell (the kit's fanout limit). Outputs
+are left open with no net. The flop is held in reset with its clock, data
+and scan pins low, so its output is defined.
+
+Clusters are placed by register. Every register belongs to a region, its
+top-level unit: each lane, dispatch, control, each bank pipeline with its
+collar, the live path, sweep control, the extractors, the packer, the
+record path, unload, ``bulk_in``, the BIST controller and the clock
+control. Twenty clusters are shared out among the regions in proportion to
+their registers, at least one each, and placed at the k-means centres of
+the region's registers. A cluster is then added wherever a register lies
+farther than the reach from every cluster. A cluster centre is kept out of
+the memories, their 10 um halos and every placement blockage. The partial
+blockages of the channels beside the memory rows are kept clear as well,
+because those channels are already full and detailed placement moved
+spares put there by up to 328 um.
+
+The reach is 200 um, measured as Manhattan distance from a register's
+centre to a cluster's centre. A connection of that length on Metal2 or
+Metal3 carries at most 37 fF with sign-off's slow scaling of 1.12 (0.169
+and 0.183 fF/um in the flow's layer values), an eighth of the 0.3 pF limit
+of the kit's smallest cells, and its wire delay is a few picoseconds. With
+150 um the registers needed 130 clusters (4.1% of the cell area), and with
+200 um they need 85.
+
+.. list-table:: Spare cells after detailed placement (estimate from a
+   trial on a copy of a placed database, not a flow run)
+   :header-rows: 1
+   :widths: 60 30
+
+   * - Item
+     - Value
+   * - Clusters
+     - 85
+   * - Spare and tie cells
+     - 1,445
+   * - Spare area
+     - 17,427 um2 (1.93% of 901,900 um2 of standard cells)
+   * - Farthest register from a cluster
+     - 199.2 um
+   * - Spare displacement by legalization, mean and largest
+     - 10.5 um and 103.6 um
+
+Before detailed placement, 20 registers inside the channels beside the
+memory rows (sweep control beside rows B and C, the live path beside row E)
+lay up to 284 um from the nearest free spot, and the step warns of each
+(FLW-0996).
+
+Spares are named by region and index, ``spare_<region>_<index>_<kind><n>``
+(``/`` in a region becomes ``_``, for example ``spare_sweep_ctrl_7_nor21``),
+with tie cells ``spare_<region>_<index>_tielo<n>`` and their nets
+``spare_<region>_<index>_tielo<n>_net``. You can find a cluster with
+``get_cells spare_live_3_*``. The combinational spares, the tie cells and
+the tie nets are dont_touch, so repair and resizing leave them alone. The
+flops are not dont_touch, because the clock tree builder must not be given
+a dont_touch flop. With the clock tied low and Q open they lie on no timing
+path, and their inputs are on dont_touch nets. The repair of constant nets
+before the fill starts from the nets behind tie cells and follows only
+outputs that have a net, so it never reaches a spare.
+
+The chain check counts a flop as a spare only when it is named ``spare_*``,
+every input is tied low and Q is open. It reports those flops as out of the
+chains on purpose and holds every other register to a chain. A spare that a
+change has clocked is a register again. ``make spare-report`` lists every
+cluster with its place and cells, counts the cells by kind, gives the spare
+area and the farthest register, and fails when a spare input is not tied or
+an output drives a net.
+
 Power
 -----
 
