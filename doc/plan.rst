@@ -646,8 +646,8 @@ spares put there by up to 328 um.
 
 The reach is 200 um, measured as Manhattan distance from a register's
 centre to a cluster's centre. A connection of that length on Metal2 or
-Metal3 carries at most 37 fF with sign-off's slow scaling of 1.12 (0.169
-and 0.183 fF/um in the flow's layer values), an eighth of the 0.3 pF limit
+Metal3 carries at most 41 fF with sign-off's slow scaling of 1.12 (0.169
+and 0.183 fF/um in the flow's layer values), about a seventh of the 0.3 pF limit
 of the kit's smallest cells, and its wire delay is a few picoseconds. With
 150 um the registers needed 130 clusters (4.1% of the cell area), and with
 200 um they need 85.
