@@ -139,7 +139,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(call stamp,Design,Floorplan) $(PROJECT_DIR)/desig
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(call stamp,Floorplan,Placement) \
   $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(call stamp,Placement,Clocks) $(LAYER_PARASITICS_FILE)
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/sweep_gather.tcl $(FLOW_DIR)/scan_groups.tcl $(FLOW_DIR)/scan_chains.tcl \
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/sweep_gather.tcl $(FLOW_DIR)/scan_groups.tcl $(FLOW_DIR)/scan_chains.tcl \
   $(FLOW_DIR)/memory_buffers.tcl
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
