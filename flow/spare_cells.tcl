@@ -2,6 +2,10 @@
 
 namespace eval spare {}
 
+# Share these with the procs below. The flow sources this file inside a
+# proc, where a plain set would leave them local.
+global spare_dbu spare_keepouts spare_core_box spare_margin_x spare_margin_y
+
 set spare_block [ord::get_db_block]
 set spare_dbu [expr { double([$spare_block getDbUnitsPerMicron]) }]
 
