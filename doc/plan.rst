@@ -640,8 +640,8 @@ their registers, at least one each, and placed at the k-means centres of
 the region's registers. A cluster is then added wherever a register lies
 farther than the reach from every cluster. A cluster centre is kept out of
 the memories, their 10 um halos and every placement blockage. The partial
-blockages of the channels beside the memory rows are kept clear as well,
-because those channels are already full and detailed placement moved
+blockages of the channels between memories are kept clear as well,
+because detailed placement treats them as full blockages and moved
 spares put there by up to 328 um.
 
 The reach is 200 um, measured as Manhattan distance from a register's

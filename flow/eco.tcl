@@ -283,48 +283,9 @@ proc eco_legalize { block placed } {
     }
   }
   puts "ECO: [llength $locked] cells locked, [llength $free] free, the others fixed"
-  # Lift the channel blockages while legalizing. The detailed placer treats
-  # their 30% as a full blockage, so a buffer that repair put on a net
-  # crossing a memory row went to the channel's end, up to 300 um away
-  # (run r22), where it no longer did its repair.
-  set channels {}
-  foreach blockage [$block getBlockages] {
-    if { [$blockage getMaxDensity] > 0 } {
-      set box [$blockage getBBox]
-      lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
-      odb::dbBlockage_destroy $blockage
-    }
-  }
-  set_placement_padding -global -left $::env(ECO_CELL_PAD_IN_SITES) -right $::env(ECO_CELL_PAD_IN_SITES)
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  foreach channel $channels {
-    lassign $channel x0 y0 x1 y1 density
-    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setMaxDensity $density
-  }
-  puts "ECO: [llength $channels] channel blockages lifted for legalization"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # How far legalization moved the free cells
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set moves {}
-  foreach entry $free {
-    lassign $entry inst x y
-    lassign [$inst getLocation] x1 y1
-    lappend moves [list [expr { double(abs($x1 - $x) + abs($y1 - $y)) / $dbu }] [$inst getName] [list $x $y]]
-  }
-  set moves [lsort -real -decreasing -index 0 $moves]
-  set far 0
-  foreach move $moves {
-    if { [lindex $move 0] > 20.0 } {
-      incr far
-    }
-  }
-  # Say where the far moves started: on a memory or its halo, in a
+  # Note where cells could not stay: on a memory or its halo, in a
   # placement blockage, or among standard cells
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set halo [expr { 10 * $dbu }]
   set areas {}
   foreach inst [$block getInsts] {
@@ -339,7 +300,39 @@ proc eco_legalize { block placed } {
     set kind [expr { [$blockage getMaxDensity] > 0 ? "partial_blockage" : "blockage" }]
     lappend areas [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  # Remove the channel blockages for good. The detailed placer treats their
+  # 30% as a full blockage, so a buffer that repair put on a net crossing a
+  # memory row went to the channel's end, up to 300 um away (run r22), where
+  # it no longer did its repair. Global placement, which they were for, is
+  # over, and put back they would make the buffers placed in them illegal.
+  set channels 0
+  foreach blockage [$block getBlockages] {
+    if { [$blockage getMaxDensity] > 0 } {
+      odb::dbBlockage_destroy $blockage
+      incr channels
+    }
+  }
+  if { $channels } {
+    puts "ECO: $channels channel blockages removed"
+  }
+  set_placement_padding -global -left $::env(ECO_CELL_PAD_IN_SITES) -right $::env(ECO_CELL_PAD_IN_SITES)
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # How far legalization moved the free cells
+  set moves {}
+  foreach entry $free {
+    lassign $entry inst x y
+    lassign [$inst getLocation] x1 y1
+    lappend moves [list [expr { double(abs($x1 - $x) + abs($y1 - $y)) / $dbu }] [$inst getName] [list $x $y]]
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
   set causes [dict create memory 0 blockage 0 partial_blockage 0 cells 0]
+  set largest [dict create]
   set far_moves {}
   foreach move $moves {
     lassign $move distance name from
@@ -356,6 +349,9 @@ proc eco_legalize { block placed } {
       }
     }
     dict incr causes $cause
+    if { ![dict exists $largest $cause] } {
+      dict set largest $cause $distance
+    }
     lappend far_moves [list $distance $name $from $cause]
   }
 
@@ -364,7 +360,7 @@ proc eco_legalize { block placed } {
       {*}[lrange [lindex $moves 0] 0 1] [llength $far_moves] [llength $moves]]
     puts "ECO legalization: far moves from a memory or its halo [dict get $causes memory],\
       a full blockage [dict get $causes blockage], a partial blockage [dict get $causes partial_blockage],\
-      standard cell rows [dict get $causes cells]"
+      standard cell rows [dict get $causes cells]; largest [join [lmap {cause distance} $largest { format "%s %.1f um" $cause $distance }] ", "]"
     foreach move [lrange $far_moves 0 4] {
       lassign $move distance name from cause
       lassign [[$block findInst $name] getLocation] x1 y1

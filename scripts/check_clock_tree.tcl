@@ -89,9 +89,19 @@ proc mean { values } {
 # Collect the sinks: every edge-triggered register and the clock pins of
 # every memory. The memories' Liberty models them as registers too, so
 # their pins are taken out of the first list.
+# Whether a pin belongs to a spare flop, which stays unclocked until a
+# metal change uses it
+proc spare_flop_pin { pin } {
+  return [expr { [string match spare_* [get_name [get_cells -of_objects $pin]]] &&
+                 [sta::pin_sim_logic_value [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]] in {0 1} }]
+}
+
 set registers {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if { ![string match RM_IHPSG13_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]] } {
+  if { [spare_flop_pin $pin] } {
+    incr spares
+  } elseif { ![string match RM_IHPSG13_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]] } {
     lappend registers $pin
   }
 }
@@ -106,7 +116,7 @@ foreach inst [get_cells -hierarchical *] {
   }
 }
 puts "Functional mode, slow corner, late arrivals of the rising edge of clk, $parasitics"
-puts "Sinks: [llength $registers] register clock pins, [llength $memories] memory clock pins"
+puts "Sinks: [llength $registers] register clock pins, [llength $memories] memory clock pins ($spares unclocked spare flops left out)"
 if { [llength $registers] == 0 || [llength $memories] != 56 } {
   stop "expected registers and 56 memory clock pins (14 memories with four each)"
 }

@@ -135,14 +135,29 @@ if { [get_ports -quiet scan_enable] == "" } {
 set block [ord::get_db_block]
 set scan_flop_names [dict create]
 set clock_gates 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if { [$inst findITerm SCD] != "NULL" && [$inst findITerm SCE] != "NULL" } {
+    # Leave out the spare flops, whose clock a tie cell holds low
+    set clock_net [[$inst findITerm CLK] getNet]
+    set tied 0
+    if { $clock_net != "NULL" } {
+      foreach iterm [$clock_net getITerms] {
+        if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+          set tied 1
+        }
+      }
+    }
+    if { $tied && [string match spare_* [$inst getName]] } {
+      incr spare_flops
+      continue
+    }
     dict set scan_flop_names [$inst getName] 1
   } elseif { [string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
     incr clock_gates
   }
 }
-puts "[dict size $scan_flop_names] scan flops and $clock_gates clock gates in the database"
+puts "[dict size $scan_flop_names] scan flops and $clock_gates clock gates in the database ($spare_flops spare flops left out)"
 if { [dict size $scan_flop_names] == 0 } {
   stop "no scan flop in the database"
 }
@@ -474,6 +489,13 @@ if { $setup_worst != "" && $hold_worst != "" } {
     $step $setup_worst $hold_worst [dict get $results setup count] [dict get $results hold count] $window]
 }
 
+# Whether a pin belongs to a spare flop, which stays unclocked until a
+# metal change uses it
+proc spare_flop_pin { pin } {
+  return [expr { [string match spare_* [get_name [get_cells -of_objects $pin]]] &&
+                 [sta::pin_sim_logic_value [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]] in {0 1} }]
+}
+
 # Shift to capture transition
 # Groups 1 and 3 launch the last shift on their delayed edges, and every
 # group captures on its undelayed edge after a period with scan_clk low.
@@ -539,8 +561,8 @@ if { [catch {
   set_case_analysis 1 [get_pins u_clock_ctrl/u_select_latch1/Q]
   set_case_analysis 1 [get_pins u_clock_ctrl/u_select_latch3/Q]
   sta::worst_slack_cmd max
-  set clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] \
-    -filter "lib_pin_name == CLK"]
+  set clock_pins [lmap pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] \
+    -filter "lib_pin_name == CLK"] { if { [spare_flop_pin $pin] } { continue } ; set pin }]
   set edges [dict create]
   foreach pin $clock_pins {
     foreach group {0 1 2 3} {

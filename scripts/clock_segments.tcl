@@ -319,16 +319,26 @@ proc arrival { object } {
 }
 
 # Check that the walk found every sink that the timer clocks
+# Whether a pin belongs to a spare flop, which stays unclocked until a
+# metal change uses it
+proc spare_flop_pin { pin } {
+  return [expr { [string match spare_* [get_name [get_cells -of_objects $pin]]] &&
+                 [sta::pin_sim_logic_value [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]] in {0 1} }]
+}
+
 set timed 0
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if { ![string match RM_IHPSG13_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]] } {
+  if { [spare_flop_pin $pin] } {
+    incr spares
+  } elseif { ![string match RM_IHPSG13_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]] } {
     incr timed
   }
 }
 set registers [dict keys [dict filter $owner script {iterm name} { is_register [$iterm getInst] }]]
 set memories [dict keys [dict filter $owner script {iterm name} { [[$iterm getInst] getMaster] isBlock }]]
 puts "clock_segments: [llength $trunk_buffers] trunk buffers, [dict size $firsts] clock gates and leaf buffers,\
-  [llength $registers] registers and [llength $memories] memory clock pins below them"
+  [llength $registers] registers and [llength $memories] memory clock pins below them, $spares unclocked spare flops left out"
 if { [llength $registers] != $timed } {
   stop "tree: the walk found [llength $registers] register clock pins, the timer has $timed"
 }

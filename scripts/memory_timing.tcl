@@ -121,11 +121,18 @@ proc checks { option pins corner min_max } {
   return [list [llength $ends] $worst [tcl::mathfunc::min {*}$needs] [tcl::mathfunc::max {*}$needs] $where]
 }
 
+# Whether a pin belongs to a spare flop, which stays unclocked until a
+# metal change uses it
+proc spare_flop_pin { pin } {
+  return [expr { [string match spare_* [get_name [get_cells -of_objects $pin]]] &&
+                 [sta::pin_sim_logic_value [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]] in {0 1} }]
+}
+
 # Measure the clock schedule at both corners
 sta::worst_slack_cmd max
 set registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if { ![string match RM_IHPSG13_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]] } {
+  if { ![spare_flop_pin $pin] && ![string match RM_IHPSG13_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]] } {
     lappend registers $pin
   }
 }
