@@ -356,6 +356,38 @@ windows were met at both corners, and the shift simulation with delays passed
 at both corners. The interface specification, section Test pins, gives the
 reasons for each bound.
 
+Spare cells
+-----------
+
+The base layers hold clusters of spare cells, so that a change found after
+tapeout can be made on the metal and via masks only. Every cluster has the
+same mix, and every register of the block has a cluster within about
+200 um (a Metal2 or Metal3 connection of at most about 41 fF at the slow
+corner).
+
+==========================  ======================================  =====
+Kind                        Cell                                    Count
+==========================  ======================================  =====
+NAND2, NOR2                 sg13g2_nand2_1, sg13g2_nor2_1           2 each
+NAND3, NOR3                 sg13g2_nand3_1, sg13g2_nor3_1           1 each
+Inverter, buffer            sg13g2_inv_1, sg13g2_buf_2              1 each
+MUX2, XOR2                  sg13g2_mux2_1, sg13g2_xor2_1            1 each
+AND-OR, OR-AND              sg13g2_a21oi_1, sg13g2_o21ai_1          1 each
+Scan flop with reset        sg13g2_sdfrbpq_1                        1
+Tie-low                     sg13g2_tielo                            4
+==========================  ======================================  =====
+
+A spare is named ``spare_<region>_<index>_<kind><n>``, where the region is
+the unit whose registers the cluster serves (``/`` becomes ``_``, for
+example ``spare_sweep_ctrl_7_nor21``), so you find a cluster with
+``get_cells spare_live_3_*``. Every input is tied low by the cluster's own
+tie cells, at most eight pins to a tie cell, and every output is open. The
+spare flop is held in reset with its clock, data and scan pins low and is
+on no scan chain. The combinational spares, their tie cells and tie nets
+are dont_touch. ``make spare-report`` lists every cluster with its place
+and cells and counts them by kind. Counts and areas of the signed-off
+layout are in the README.
+
 Hand-off views
 --------------
 

@@ -323,7 +323,11 @@ has a quarter of Metal2's resistance per micron, and with the tree on Metal2
 and Metal3 (run r19) the trunk needed a buffer every 300 um. Below each root, the ungated
 registers and lockup latches are split by location into clusters of about
 200 behind leaf buffers, and clock gates whose registers spread widely are
-split the same way. The stock tree builder then builds only the nets below
+split the same way. Clusters are formed within the bands between memory
+rows (row centres at 639, 1,447 and 2,135 um), so that no tree has sinks
+on both sides of a memory row. Before this, a gate copy whose registers lay
+above and below row C ended 0.43 ns wider than its neighbours on run r22's
+routed tree. The stock tree builder then builds only the nets below
 the roots, with at most eight sinks a buffer because of the kit's fanout
 limit. Each leaf buffer and gate is padded until it meets the latest register
 tree, and the memory clock gates until their pins arrive 0.3 ns ahead of it.
@@ -556,6 +560,15 @@ were tried first and diverged with the memories in the core. The flow's
 wire estimates carry sign-off's capacitance scaling of 1.12 at the slow
 corner and 0.88 at the fast one from placement on (``flow/parasitics.tcl``).
 
+Timing-driven global placement weights each net by its slack, scaled
+between the worst and the best net. Before the chains are stitched, the
+scan ports and the two unused lane bits connect to nothing, and a port with
+a delay and no load times at minus its arrival (-24.5 ns on
+``scan_in[8]`` to ``[15]``), which set the bottom of that scale at every
+update and left the real worst nets with about a third of the weight.
+``flow/gpl_pre.tcl`` takes the delays off those 18 ports for global
+placement only.
+
 After detailed routing, a repair round (``flow/eco.tcl``, before the fill)
 times the routed design on its own extraction with the same scaling,
 repairs design rules, setup and hold with the clock nets held, places only
@@ -565,9 +578,16 @@ detail along those routes, so that unchanged nets come back on their own
 paths. Routing only the changed nets among the kept wires left Metal2
 shorts under the new cells, and a new global route of the whole design
 lengthened other nets (run r18's record). Legalization of repair's new
-cells moves some of them far (up to 264 um on run r19), so the nets of the
-moved cells are estimated again where they stand and their design rules
-repaired once more before routing. The round runs twice, the second time
+cells moves some of them far (up to 264 um on run r19, 300 um on run r22),
+so the nets of the moved cells are estimated again where they stand and
+their design rules repaired once more before routing. The largest moves of
+run r22 started in the sweep channel at the height of memory row B, which
+held no cell at all: the detailed placer treats the 30% channel blockages
+as full blockages. The round therefore removes the channel blockages
+before it legalizes, since global placement, which they guide, is over.
+The round reports its largest move, the five largest with their start, and
+whether each move over 20 um started on a memory or its halo, in a
+blockage or among standard cells. The round runs twice, the second time
 on the extraction of the first round's result. On the route of runs r17
 and r19 one round took setup from -0.679 to about -0.3 ns and met hold,
 and the second to -0.025 ns at one endpoint, with no antenna net (run
