@@ -415,6 +415,7 @@ def write_sdf(sdf, netlist, path):
     the wire delay into each input is added to the paths from that input,
     and the timing checks are left to the testbench."""
     folded = 0
+    open_paths = 0
     unpathed = {}
     absent = []
     with open(path, "w") as handle:
@@ -430,11 +431,15 @@ def write_sdf(sdf, netlist, path):
                 continue
             if instance["cell"] != cell["type"]:
                 raise Failure(f"sdf: {name} is {cell['type']} in the SDF and {instance['cell']} in the netlist")
-            if not cell["iopaths"]:
+            # Leave out paths to open outputs (the spare cells'), which
+            # the simulator cannot annotate and which drive nothing
+            iopaths = {key: value for key, value in cell["iopaths"].items() if instance["pins"].get(key[1])}
+            open_paths += len(cell["iopaths"]) - len(iopaths)
+            if not iopaths:
                 continue
             handle.write(f' (CELL\n  (CELLTYPE "{cell["type"]}")\n  (INSTANCE {instance["path"]})\n'
                          f'  (DELAY\n   (ABSOLUTE\n')
-            for (source, sink), (rise, fall) in cell["iopaths"].items():
+            for (source, sink), (rise, fall) in iopaths.items():
                 wire = sdf.wires.get((name, source))
                 if wire is not None:
                     extra = fold_value(wire)
@@ -449,6 +454,7 @@ def write_sdf(sdf, netlist, path):
         if cell is None or not any(source == pin for source, _ in cell["iopaths"]):
             kind = netlist.by_name[name]["cell"] if name in netlist.by_name else "removed"
             unpathed[kind] = unpathed.get(kind, 0) + 1
+    log(f"SDF: {open_paths} paths to open outputs left out")
     return folded, unpathed, absent
 
 
