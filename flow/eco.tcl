@@ -675,8 +675,15 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   } else {
     puts "eco: PASS, round $eco_round routed with no violation"
   }
-  if { $met && $antennas == 0 && $violations == 0 } {
-    puts "ECO: setup and hold met with no antenna net after round $eco_round, no further round"
+  # Go on while a capacitance limit is broken too. Run r23 stopped after a
+  # first round that met timing with three drivers over their limit, which
+  # sign-off's electrical check then failed.
+  set capacitance [sta::max_capacitance_violation_count]
+  if { $met && $capacitance == 0 && $antennas == 0 && $violations == 0 } {
+    puts "ECO: setup and hold met with no capacitance miss and no antenna net after round $eco_round, no further round"
     break
+  }
+  if { $eco_round == $::env(ECO_ROUNDS) && $capacitance > 0 } {
+    puts "ECO: $capacitance pins over their capacitance limit after the last round"
   }
 }
