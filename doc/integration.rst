@@ -385,8 +385,10 @@ tie cells, at most eight pins to a tie cell, and every output is open. The
 spare flop is held in reset with its clock, data and scan pins low and is
 on no scan chain. The combinational spares, their tie cells and tie nets
 are dont_touch. ``make spare-report`` lists every cluster with its place
-and cells and counts them by kind. Counts and areas of the signed-off
-layout are in the README.
+and cells and counts them by kind. Release 1.1, the signed-off layout
+of run r22, has no spare cells. Run r23, the first layout with them, holds
+87 clusters (1,479 cells, 1.71% of the standard-cell area, the farthest
+register 200.5 um from a cluster) and is not signed off (README).
 
 Hand-off views
 --------------

@@ -21,3 +21,4 @@ r19,2026-12-24,"make signoff on commit dfd6b63 in a clean clone (stages to routi
 r20,2026-12-24,"make signoff on commit eddc902 in a clean clone, one make call, eight threads (RTL of 37e422a, two extractors)",GDS and whole sign-off,0.228,0.000,0.088,0,0,1022630,52.04,"two run extractors (37,335 cells), outline 2,677.44 x 2,305.80 um; tie split before the sweep gather, memory pins buffered, constant-driver nets repaired by name; clock nets on Metal4 and Metal5 with a double width and spacing rule, two-buffer trunks, 16x drivers after group muxes and clock gates (GRT insertion 3.015 ns, skew 0.821 ns, estimate); GRT setup 0.000 ns, routed -0.478 ns (11 endpoints), round 1 -0.160 ns, round 2 met; sign-off: setup +0.228 ns, hold +0.088 ns, 0 slew, capacitance and fanout pins, routing, antenna, DRC and LVS clean, SIGNOFF FAIL only on the stale slack and electrical pending rows; own checks: insertion 3.034 ns, skew 0.802 ns, stagger 1.999 ns fast group 2 to 3 (fail), drop 1.36%, hold buffers 1.93%, scan_enable window and shift simulation pass; 2 h 53 min; record r20_make_signoff.rst"
 r21,2026-12-24,"make signoff on commit e36a41f (release 1.0) in a clean clone, one make call, eight threads, then make views",GDS and whole sign-off,0.228,0.000,0.088,0,0,1022630,52.04,"same flow as r20 (database hashes equal at every stage); slack and electrical pending rows removed; SIGNOFF PASS, 28 items; own checks: clock tree 3.034 ns and 0.802 ns and stagger 1.999 ns fast fail, all others pass; make views passes (7 min 20 s); make signoff 2 h 41 min; --release not run, the block is not signed off; record r21_release.rst"
 r22,2026-12-24,"make signoff on commit 523ca18 in a clean clone, one make call, eight threads",GDS and whole sign-off,0.060,0.000,0.068,0,0,1024130,52.04,"r21's flow up to detailed routing (database hashes equal); first repair round balances the clock tree on its extraction (28 pads out of 27 trees, bound 2.770 ns); stagger check leaves antenna diodes out; SIGNOFF PASS, 28 items; own checks all pass: insertion 2.784 ns, skew 0.553 ns, closest stagger gap 2.397 ns fast, drop 1.36%, hold buffers 2.13%; make signoff 2 h 20 min; then make views passes and signoff --release passes (29 items), release 1.1; record r22_clock_balance.rst"
+r23,2026-12-24,"make signoff on commit 67fc38b in a clean clone beside the locked limits, one make call, eight threads",GDS and whole sign-off,0.134,0.000,0.066,0,0,1051289,52.04,"spare cells (87 clusters, 1,479 cells, 1.71% of cell area); clock clusters within memory-row bands (51 gate copies); placer timing view without unloaded ports; ECO legalization without channel blockages (largest move 190.0 um, r22 300.1 um); SIGNOFF FAIL: electrical, 3 capacitance pins (ECO stopped after round 1 with timing met); shift-sim FAIL on 1,131 SDF errors of open spare outputs (script fixed in 0b65590); all other own checks pass: insertion 2.679 ns, skew 0.566 ns, closest stagger gap 2.443 ns fast, drop 1.39%, hold buffers 1.86%; 2 h 28 min; views and release not run; record r23_spare_cells.rst"

@@ -23,6 +23,17 @@ among them. This is release 1.1: the design of commit 523ca18 as run r22
 built it. Release 1.0 (commit e36a41f, run r21) was not signed off: its
 clock tree missed 3.0 ns and 0.6 ns.
 
+Release 1.2, the same RTL laid out again with spare cells in the base
+layers, is **not signed off yet**. Its closing run, run r23 (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit 67fc38b beside the
+locked limits), gave SIGNOFF FAIL: 28 items passed and electrical failed on
+three drivers over their capacitance limit, because the repair rounds
+stopped after a first round that met timing. The shift simulation failed on
+the SDF annotation of the spare cells' open outputs. Both are fixed in
+commits 0b65590 and 22278d9, which have not had a closing run
+(runs/r23_spare_cells.rst). `make signoff` on the current commit builds the
+release 1.2 layout; release 1.1 is rebuilt from commit 523ca18.
+
 ## Targets and results
 
 Figures come from run r22 unless another run is named. Run r22's commit
@@ -61,6 +72,22 @@ marked as estimates rest on placement or global-routing parasitics.
 | Shift simulation with delays | pass at both corners | pass | `make shift-sim` |
 | Four-state reset, RTL, synthesized and final netlist | no unknown control output, no unknown data word with its valid high | pass, final netlist of run r22 included (`rec_data` and `bulk_out_data` take no sample) | `make xcheck`, `make xcheck-netlist`, `make xcheck-final` |
 
+### Release 1.2 candidate, run r23
+
+| Target | Limit | Run r23 | Source |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | FAIL: electrical, 3 capacitance pins over at the slow corner (28 items passed) | signoff |
+| Setup, every mode and corner | 0 | +0.134 ns | signoff slack |
+| Hold, every mode and corner | 0 | +0.066 ns | signoff slack |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.679 ns, 0.566 ns | `make check-clock-tree` |
+| Stagger | at least 2 ns | 2.443 ns fast (group 0 to 1) | `make stagger-routed` |
+| Chains | within 2% | 483 to 484 (0.21%) | `make check-chains` |
+| Hold buffers | under 10% | 1.86% | `make check-hold-area` |
+| Static drop, records-only sweep | 2% | 15.01 mV (1.39%, VDD) | `make check-ir` |
+| Shift simulation | pass at both corners | FAIL on 1,131 SDF annotation errors of open spare outputs; see runs/r23_spare_cells.rst for the fixed script's run | `make shift-sim` |
+| Four-state reset, final netlist | pass | pass (`rec_data` and `bulk_out_data` take no sample) | `make xcheck-final` |
+| Spare cells | 1% to 2% of cell area, a cluster near every register | 87 clusters, 1,479 cells, 1.71%, farthest register 200.5 um | `make spare-report` |
+
 ## Status
 
 Closed:
@@ -96,15 +123,27 @@ Closed:
   it, and the integration guide (`doc/integration.rst`).
 - The settings stamps of `flow/config.mk` no longer race between make calls.
 
-Open, with nothing in `signoff/pending`:
+Open, with nothing in `signoff/pending` (release 1.1 is signed off; the
+items of release 1.2 below are open):
+
+- Release 1.2 (spare cells): its closing run r23 failed sign-off's
+  electrical check and the shift simulation, both fixed afterwards without a
+  new closing run. `make views` and `signoff run --release` have not been
+  run on a release 1.2 build.
+- ECO legalization still moves repair buffers that land on a memory up to
+  190 um and buffers in full rows up to 78 um (run r23); the channel
+  blockages, the cause of run r22's 300 um moves, are removed before
+  legalizing.
+- Setup margin +0.134 ns (run r23), short of run r21's +0.228 ns.
 
 - One surviving mutant (bulk_tx `bist_mode`) cannot be seen at a port under
   legal stimulus (plan, Verification) and has no test; the mutants check
   passes with it (96.7%).
 - The synthesized design is 1.25 times the planned size (plan, Size).
-- The clock balance runs in the first repair round only, and the gate copy
-  whose tree crosses a memory row keeps a 0.43 ns spread
-  (runs/r22_clock_balance.rst).
+- The clock balance runs in the first repair round only. With clusters kept
+  within memory-row bands the largest tree spread before the balance fell
+  from 0.43 ns (run r22) to 0.226 ns (run r23), and the skew is set by the
+  balance's bound over the earliest memory pin, not by a tree.
 
 ## Documents
 
@@ -133,6 +172,11 @@ the flow through global placement, `signoff run --early` on the placed
 database, the floorplan, chain, stagger and four-state reset checks, and the
 self-test of each check of the project's own on a bad input. CI runs it
 through `.ci/run`.
+
+`make spare-report` lists every spare cell cluster with its place and cells
+and counts them by kind, on the placed database by default (`SPARE_ODB=`
+names another). `make xcheck-final` runs the four-state reset check on the
+final netlist.
 
 `make clock-segments` breaks the functional clock tree into its segments at
 the slow corner, with the delay of each and the wire and layers of its nets,
