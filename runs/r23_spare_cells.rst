@@ -106,7 +106,15 @@ with no connection::
 Every other item of the simulation passed. Such a path drives nothing, so
 the script now leaves paths to open outputs out of the SDF and logs their
 count (commit 0b65590). The fixed script was run again on run r23's
-database outside the make call; the closing note gives its result.
+database and sign-off extraction outside the make call, from commit
+0b65590 (``python3 scripts/shift_sim.py`` with run r23's ``6_final.odb``,
+``6_final.spef`` and chain description): it left 2,523 paths out, had no
+SDF error, and passed at both corners (scan_out compares 1,524 to 1,525
+per chain)::
+
+   SDF messages: 0 errors, 0 warnings; 0 check limits missing in the SDF
+   PASS  slow
+   PASS  fast
 
 Clock tree
 ----------

@@ -84,7 +84,7 @@ marked as estimates rest on placement or global-routing parasitics.
 | Chains | within 2% | 483 to 484 (0.21%) | `make check-chains` |
 | Hold buffers | under 10% | 1.86% | `make check-hold-area` |
 | Static drop, records-only sweep | 2% | 15.01 mV (1.39%, VDD) | `make check-ir` |
-| Shift simulation | pass at both corners | FAIL on 1,131 SDF annotation errors of open spare outputs; see runs/r23_spare_cells.rst for the fixed script's run | `make shift-sim` |
+| Shift simulation | pass at both corners | FAIL on 1,131 SDF annotation errors of open spare outputs; the fixed script (commit 0b65590) passes at both corners on run r23's database | `make shift-sim` |
 | Four-state reset, final netlist | pass | pass (`rec_data` and `bulk_out_data` take no sample) | `make xcheck-final` |
 | Spare cells | 1% to 2% of cell area, a cluster near every register | 87 clusters, 1,479 cells, 1.71%, farthest register 200.5 um | `make spare-report` |
 
