@@ -90,8 +90,15 @@ Sign-off failed on the same three pins (``fanout40927/X`` 372.9 fF and
 600 fF, slow corner). In run r22 the first round left setup unmet, so the
 second round ran and repaired the capacitance. The loop now goes on while
 a capacitance limit is broken (commit 22278d9). A repair of run r23's route
-with that rule, in a work folder of its own, was started at the end of the
-session; see the closing note for how far it went.
+with that rule, in a work folder of its own at eight threads, repeated the
+first round exactly (the same legalization moves and figures), then ran a
+second round, whose repair left no capacitance miss on its estimates::
+
+   ECO round 2 before design rules slow: slew 137, capacitance 3, fanout 14
+   ECO round 2 repaired design rules slow: slew 50, capacitance 0, fanout 1
+
+Its detailed route, extraction and sign-off had not finished when this
+record was written, so the routed result is not known.
 
 Shift simulation: open outputs in the SDF
 -----------------------------------------
