@@ -123,7 +123,6 @@ as ``make signoff`` ran it::
     PASS  routing      6 of 6 items passed
     PASS  lvs          10 of 10 items passed, 836 s
     PASS  drc          3 of 3 items passed, 2917 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     SIGNOFF FAIL fac_slice (not signed off): 25 passed; failed: antenna; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Hold is met in every mode and corner (worst +0.023 ns, fast). The antenna
