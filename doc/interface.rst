@@ -164,7 +164,9 @@ Registers
      - 0
      - ``[0]`` suppress_repeat: a fail with repeat set gets no live entry.
        ``[1]`` suppress_recurring: a fail with recurring set gets no live
-       entry. Bitmap and counters are updated as usual.
+       entry. ``[2]`` suppress_new: a fail with neither recurring nor repeat
+       set gets no live entry. Bitmap, counters and records are updated as
+       usual.
 
 A write to any other index is ignored and counted in ``error_count``. Bits
 above those listed are ignored. A register write applies to every fail
@@ -301,7 +303,13 @@ A fail with neither flag is new. Entries are placed by lane, so after a
 bank conflict entry 1 can hold the older of the two fails of a word. When two fails on one address take effect in
 the same cycle, the older has repeat as the bitmap gives it and the younger
 has repeat set. A fail whose entry is suppressed by ``live_ctrl`` leaves a zero
-entry, and a tag word with no present entry is not sent.
+entry, and a tag word with no present entry is not sent. The bits of
+``live_ctrl`` combine, so with all three set no fail gets an entry.
+Suppression changes no other entry, and no latency.
+
+In a retest insertion the sequencer stops the pattern only on a fail that
+repeats an earlier insertion's fail. Set ``suppress_new`` there, so that new
+fails do not fill the live stream.
 
 Tag words leave in the order in which their fails took effect. Fails that are
 dropped in IDLE get no tag.

@@ -992,6 +992,55 @@ outputs in the same step as the clock and the order against the memories'
 gated clocks is otherwise left to the simulator. ``make signoff`` runs the
 two BIST runs on the final netlist.
 
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds bit ``[2]`` of ``live_ctrl`` (``suppress_new``) on release
+1.2's layout, by changing metal and via masks only. Release 1.2's four
+changed units are kept in ``rtl/release_1_2`` and the base variant of the
+flow reads them in place of the current ones, in the same file order, so that
+``make finish`` still builds release 1.2's layout. The ``release_1_3`` variant
+synthesizes the current RTL, and its layout is made from release 1.2's final
+database by one scripted stage (``make metal-change``).
+
+The new bit is carried in registers of its own (``live_ctrl[2]``,
+``dispatch_suppress_new`` and ``carry_suppress_new``), so that every register
+of release 1.2 keeps its name. The stage then works as follows.
+
+1. Both netlists are simulated side by side on random bit-parallel vectors,
+   with registers matched by name, ``test_mode`` and ``scan_enable`` low,
+   and the outputs of new registers as free inputs. A register, memory pin
+   or output whose next value differs is a changed endpoint.
+2. A net of the new netlist that depends on a new register, and that equals
+   a net of release 1.2 once the new registers are held at 0, is a
+   rectification point. The release 1.2 net is cut from its loads and they
+   are driven by the new logic instead. Points are taken until every changed
+   endpoint matches on every vector.
+3. The new logic is the new netlist's cone behind each point and behind each
+   new register's D, cut at nets that release 1.2 already has. It is mapped
+   by Yosys and ABC onto the spare cell kinds.
+4. Each new cell takes the nearest free spare of its kind. A new register
+   takes the nearest spare flop, its clock from the leaf net of the nearest
+   register on the same clock in the new netlist, its reset from the nearest
+   net that carries that reset, and a place in that register's chain right
+   after it, with ``scan_enable`` on its SCE pin.
+5. Only the changed nets lose their wires. Global routing runs
+   incrementally, then detailed routing, and the database is written as the
+   fill stage of the ``release_1_3`` variant. The stock final report and GDS
+   steps follow.
+
+Two checks prove that the change is metal only. Sign-off's frozen check
+compares the final database with release 1.2's and keeps placement, base
+layers, ports, pins, pin order and outline, and the wires of every metal
+layer that the change does not route on. ``make gds-compare`` compares the
+GDS with release 1.2's by layer, lists each layer that differs with its
+added and removed shapes and XOR area, and fails on any difference below
+Metal1 or any instance that was added, removed or moved.
+
+No cell is moved or resized. If a path through the new logic misses timing
+on metal alone, the stage reports it, and the next base-layer build would
+need spares closer to it.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -1006,6 +1055,10 @@ Coverage on the frozen RTL at four extractors was 99.8% of lines and 99.3% of
 branches, and the sign-off command's coverage item passes at two. After
 freeze, an RTL change needs a reason from a report, a review or a failing
 test, stated in its commit and in the run records.
+
+The first change after freeze is the ``suppress_new`` bit of ``live_ctrl``
+for release 1.3, by change request: in a retest insertion, new fails would
+only fill the live stream. The RTL is frozen again with it.
 
 Size
 ----

@@ -8,7 +8,18 @@ PDK_ROOT ?= /opt/pdk
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = fac_slice
 export DESIGN_NICKNAME = fac_slice
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+DESIGN_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+
+# Build the base layers from release 1.2's RTL, kept beside the current RTL
+# in the same file order, so that the base variant stays release 1.2's layout.
+# The metal-only variant synthesizes the current RTL.
+FLOW_VARIANT ?= base
+RELEASE_1_2_UNITS = fac_control fail_dispatch live_path fac_slice
+ifeq ($(FLOW_VARIANT),release_1_3)
+export VERILOG_FILES ?= $(DESIGN_FILES)
+else
+export VERILOG_FILES ?= $(foreach file,$(DESIGN_FILES),$(if $(filter $(basename $(notdir $(file))),$(RELEASE_1_2_UNITS)),$(PROJECT_DIR)/rtl/release_1_2/$(notdir $(file)),$(file)))
+endif
 export SDC_FILE = $(PROJECT_DIR)/constraints/fac_slice.sdc
 export NUM_CORES = 8
 export OR_SEED = 7

@@ -23,8 +23,8 @@ module fac_control
 
   output logic             fail_enable,
   output logic             fail_insert,
-  output logic [1:0]       live_ctrl,
-  output logic [1:0]       live_ctrl_next,
+  output logic [2:0]       live_ctrl,
+  output logic [2:0]       live_ctrl_next,
 
   input  logic [1:0]       count_fail,
   input  logic [1:0]       count_new,
@@ -154,12 +154,12 @@ module fac_control
   end
 
   // write the registers
-  assign live_ctrl_next = (take & is_config & (index == REG_LIVE_CTRL)) ? word[1:0] : live_ctrl;
+  assign live_ctrl_next = (take & is_config & (index == REG_LIVE_CTRL)) ? word[2:0] : live_ctrl;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       site_id <= 8'd0;
-      live_ctrl <= 2'd0;
+      live_ctrl <= 3'd0;
     end else begin
       live_ctrl <= live_ctrl_next;
       if (take & is_config & (index == REG_SITE_ID)) begin

@@ -72,8 +72,8 @@ module fac_slice
   logic             status_issue;
   logic             fail_enable;
   logic             fail_insert;
-  logic [1:0]       live_ctrl;
-  logic [1:0]       live_ctrl_next;
+  logic [2:0]       live_ctrl;
+  logic [2:0]       live_ctrl_next;
 
   // dispatch register
   logic [1:0]       dispatch_valid;
@@ -82,6 +82,7 @@ module fac_slice
   logic [1:0][15:0] dispatch_address;
   logic [1:0][12:0] dispatch_info;
   logic [1:0][1:0]  dispatch_suppress;
+  logic [1:0]       dispatch_suppress_new;
   logic             dispatch_lane1_first;
   logic             dispatch_status;
   logic             dispatch_status_late;
@@ -202,6 +203,7 @@ module fac_slice
     .dispatch_address(dispatch_address),
     .dispatch_info(dispatch_info),
     .dispatch_suppress(dispatch_suppress),
+    .dispatch_suppress_new(dispatch_suppress_new),
     .dispatch_lane1_first(dispatch_lane1_first),
     .dispatch_status(dispatch_status),
     .dispatch_status_late(dispatch_status_late)
@@ -437,6 +439,7 @@ module fac_slice
     .dispatch_address(dispatch_address),
     .dispatch_info(dispatch_info),
     .dispatch_suppress(dispatch_suppress),
+    .dispatch_suppress_new(dispatch_suppress_new),
     .dispatch_status(dispatch_status),
     .dispatch_status_late(dispatch_status_late),
     .bank_recurring(bank_recurring),

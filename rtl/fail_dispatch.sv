@@ -23,8 +23,8 @@ module fail_dispatch
 
   input  logic             fail_enable,
   input  logic             fail_insert,
-  input  logic [1:0]       live_ctrl,
-  input  logic [1:0]       live_ctrl_next,
+  input  logic [2:0]       live_ctrl,
+  input  logic [2:0]       live_ctrl_next,
 
   output logic [1:0]       dispatch_valid,
   output logic             dispatch_drop,
@@ -32,6 +32,7 @@ module fail_dispatch
   output logic [1:0][15:0] dispatch_address,
   output logic [1:0][12:0] dispatch_info,
   output logic [1:0][1:0]  dispatch_suppress,
+  output logic [1:0]       dispatch_suppress_new,
   output logic             dispatch_lane1_first,
   output logic             dispatch_status,
   output logic             dispatch_status_late
@@ -135,8 +136,10 @@ module fail_dispatch
     dispatch_address[1] <= head_data[1][15:0];
     dispatch_info[0] <= head_data[0][28:16];
     dispatch_info[1] <= head_data[1][28:16];
-    dispatch_suppress[0] <= after_control[0] ? live_ctrl_next : live_ctrl;
-    dispatch_suppress[1] <= after_control[1] ? live_ctrl_next : live_ctrl;
+    dispatch_suppress[0] <= after_control[0] ? live_ctrl_next[1:0] : live_ctrl[1:0];
+    dispatch_suppress[1] <= after_control[1] ? live_ctrl_next[1:0] : live_ctrl[1:0];
+    dispatch_suppress_new[0] <= after_control[0] ? live_ctrl_next[2] : live_ctrl[2];
+    dispatch_suppress_new[1] <= after_control[1] ? live_ctrl_next[2] : live_ctrl[2];
     dispatch_lane1_first <= lane1_older;
   end
 

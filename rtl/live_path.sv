@@ -15,6 +15,7 @@ module live_path
   input  logic [1:0][15:0] dispatch_address,
   input  logic [1:0][12:0] dispatch_info,
   input  logic [1:0][1:0]  dispatch_suppress,
+  input  logic [1:0]       dispatch_suppress_new,
   input  logic             dispatch_status,
   input  logic             dispatch_status_late,
 
@@ -47,6 +48,10 @@ module live_path
   logic [2:0][1:0][15:0] carry_address;
   logic [2:0][1:0][12:0] carry_info;
   logic [2:0][1:0][1:0]  carry_suppress;
+
+  // suppress_new travels in registers of its own, so that every register of
+  // release 1.2 keeps its name for the metal-only change
+  logic [2:0][1:0]       carry_suppress_new;
 
   // tag merge stage
   logic [1:0]      recurring;
@@ -127,6 +132,7 @@ module live_path
     carry_address <= {carry_address[1:0], dispatch_address};
     carry_info <= {carry_info[1:0], dispatch_info};
     carry_suppress <= {carry_suppress[1:0], dispatch_suppress};
+    carry_suppress_new <= {carry_suppress_new[1:0], dispatch_suppress_new};
   end
 
   // Hold long commands while a fail is in the dispatch register or the read
@@ -147,7 +153,8 @@ module live_path
   for (genvar lane = 0; lane < 2; lane++) begin : g_entry
     assign inserted[lane] = carry_valid[2][lane] & ~carry_drop[2];
     assign present[lane] = inserted[lane] & ~(carry_suppress[2][lane][0] & repeated[lane]) &
-                           ~(carry_suppress[2][lane][1] & recurring[lane]);
+                           ~(carry_suppress[2][lane][1] & recurring[lane]) &
+                           ~(carry_suppress_new[2][lane] & ~recurring[lane] & ~repeated[lane]);
     assign tag_entries[32 * lane +: 32] = present[lane] ?
         {1'b1, recurring[lane], repeated[lane], carry_info[2][lane], carry_address[2][lane]} : 32'd0;
   end
