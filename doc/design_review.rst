@@ -182,3 +182,164 @@ Second round
      - ``make check-scan-enable`` times the transition with the capture edges
        one period late. ``make shift-sim`` keeps ``scan_clk`` low for a
        period ahead of each capture cycle.
+
+Release 1.3 change
+------------------
+
+These cases were worked through the ``suppress_new`` bit of ``live_ctrl``,
+its RTL and the metal-only scheme that is to build it on release 1.2's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The eight new registers of dispatch and the live path
+       (``dispatch_suppress_new`` and ``carry_suppress_new``) have no reset in
+       the RTL. The kit has no flop without a reset pin, so the new netlist
+       ties their ``RESET_B`` high, but step 4 of the scheme only names a
+       reset net, and a spare flop's ``RESET_B`` sits on its cluster's
+       tie-low net. Left there, the eight flops are held at 0. After a write
+       of 4 to ``live_ctrl`` a new fail still gets its entry, and in shift
+       each of them holds its chain at 0 from that bit on. The chain check,
+       the frozen check and ``make gds-compare`` all pass such a layout.
+     - high
+     - A new register with no reset in the RTL takes ``RESET_B`` from a
+       tie-high net of release 1.2 within reach. Every register of release
+       1.2 without a reset has one, ``carry_suppress`` of the same stage and
+       lane for example. The stage fails on a clocked spare flop whose
+       ``RESET_B`` is still tied low. A reset in the RTL for the eight
+       registers would instead add loads to the synchronized reset net
+       (row 20).
+     - Sign-off's equivalence check against the ``release_1_3`` synthesis,
+       ``make shift-sim`` on the ``release_1_3`` database, and ``make
+       gatesim-final`` with ``test=suppress`` among its runs.
+   * - 15
+     - Release 1.2 has no signed-off database. Run r23 failed sign-off, and
+       the repair rule added after it (a second round while a capacitance
+       limit is broken) resizes and adds cells on that route. The scheme
+       starts from, and the frozen check compares with, release 1.2's final
+       database, which is whatever the last ``make finish`` of the base
+       variant wrote. A base build made after the masks, to run a check again
+       for example, can hold other cells and places. The change is then built
+       on them, and both checks pass against that database while its base
+       layers differ from the masks.
+     - high
+     - Release 1.2 is signed off first. Its final database and GDS are kept
+       outside the build folder, named by run and checksum, and ``make
+       metal-change``, the frozen check and ``make gds-compare`` read only
+       that copy and fail on a checksum that differs.
+     - The frozen check and ``make gds-compare``, with the start named by run
+       in the release 1.3 run record.
+   * - 16
+     - The sign-off configuration reads the base variant's netlist, database
+       and GDS and has no ``[frozen]`` section, while the design's file list
+       now names the release 1.3 RTL. A sign-off after ``make metal-change``
+       therefore judges release 1.2's layout again. Its RTL check compares
+       that layout with an RTL that has ``live_ctrl[2]``, so it fails, and
+       the frozen check has no start. Neither ``make metal-change`` nor
+       ``make gds-compare`` exists as a make target yet.
+     - medium-high
+     - The configuration takes the variant as a variable for its name and
+       files. The ``release_1_3`` variant has a ``[frozen]`` section with the
+       kept release 1.2 database as start, keeping placement, base layers,
+       ports, pins, pin order and outline. Release 1.2 is signed off against
+       a design description that lists its own four units. Both make targets
+       are written before the scheme is used.
+     - ``signoff run`` with the ``release_1_3`` variant, whose frozen check
+       must report no cell added, removed or moved.
+   * - 17
+     - The change leaves the reference model and the cases as they were. The
+       model keeps two bits of ``live_ctrl``, and the ``commands`` run writes
+       0xFFFC to show that bits above ``[1]`` are ignored. On the release 1.3
+       RTL that write sets ``suppress_new``, and after the LOAD in INSERT the
+       new fail on 0x9004 gets no entry, so the run fails at cycle 2297 ("a
+       same-edge pair on one word was split over two tag words"). It passes
+       on release 1.2's units. With the model taking bit ``[2]``, the
+       regenerated case passes on the release 1.3 RTL (Verilator runs of the
+       bench on a scratch copy, not CI runs).
+     - medium
+     - The model keeps bits ``[2:0]`` and suppresses a fail with neither flag
+       while bit ``[2]`` is set. The ignored-bits write of ``commands``
+       becomes 0xFFF8, and ``random`` draws ``live_ctrl`` from 0 to 7.
+     - ``commands`` and ``random`` with regenerated cases, and the
+       ``suppress`` run.
+   * - 18
+     - The interface advises ``suppress_new`` alone for a retest insertion.
+       After a LOAD whose history does not hold 0x2400, with ``live_ctrl`` at
+       4, fails on 0x2400 on both lanes on one edge give a tag word whose
+       entry 0 is zero and whose entry 1 has repeat set. A second fail on a
+       new address some cycles after its first is sent the same way. A
+       sequencer that stops on any entry stops on addresses that never failed
+       in an earlier insertion. The advice also says "repeats", the name of
+       the flag for an earlier fail of this insertion.
+     - medium
+     - The Live stream section tells you to set ``suppress_new`` and
+       ``suppress_repeat`` (``live_ctrl`` at 5) in a retest insertion, so that
+       only the first fail of each recurring address gets an entry, and it
+       speaks of a recurring fail. Both settings gave these entries in the
+       scratch runs of row 17.
+     - ``suppress``: a same-edge pair and a repeated fail, on a new and on a
+       recurring address, with ``live_ctrl`` at 4 and at 5.
+   * - 19
+     - Release 1.2's interface let you write ones above bit ``[1]``. A program
+       that wrote 0xFFFF to suppress both kinds of fail gets no entry at all
+       on release 1.3, and nothing at the ports tells the two releases apart.
+     - low
+     - The Registers section says that bit ``[2]`` exists from release 1.3,
+       that release 1.2 ignores it, and that bits above ``[2]`` are reserved
+       and must be written as 0.
+     - ``commands``: the write of 0xFFF8 leaves every entry as it was.
+   * - 20
+     - Step 4 puts each new flop on the leaf net of the nearest register. The
+       tree builder fills leaf nets up to the kit's fanout limit of eight
+       sinks within 60 um, and a leaf that has eight already gets a ninth. Up to 200 um of wire (41 fF at the slow
+       corner) joins a net that spanned about 60 um, and every register on it
+       arrives later, against 0.034 ns of skew margin on run r23 (0.566 ns
+       for a limit of 0.6 ns). The ``scan_enable`` and reset nets that step 4
+       joins were repaired to the same fanout limit.
+     - medium
+     - Each new flop takes the nearest leaf net of its group that has fewer
+       than eight sinks and lies within reach, and its ``scan_enable`` and
+       reset from drivers with a free load. The stage times the tree after
+       the join and fails above the skew limit.
+     - ``make check-clock-tree`` and ``make check-scan-enable`` on the
+       ``release_1_3`` database, and sign-off's clocks and electrical checks.
+   * - 21
+     - The three stages of ``carry_suppress_new`` are bare Q to D paths, each
+       between spare flops of different clusters and leaf nets. The same path
+       of release 1.2, ``live/carry_address[25]`` to
+       ``live/carry_address[57]``, missed hold by 0.106 ns at the fast corner
+       on run r15 until repair padded it. The scheme times setup only, and no
+       spare is a delay cell. A chain link from R to S that holds hold
+       buffers also loses them when the new flop is cut in at S's end, since
+       its Q then reaches S over a bare wire, with the clock offset that
+       needed the buffers.
+     - medium
+     - The stage times hold in func, shift and capture at both corners and
+       fails on a miss. A new flop is cut in at R's Q, so that the buffers
+       stay in front of S. The spare buffer of a cluster within reach is the
+       delay where a path still misses.
+     - Sign-off's hold check in every mode at the fast corner, and ``make
+       shift-sim``.
+   * - 22
+     - Step 4 puts each new flop into the chain of the register nearest to
+       it, with no rule for lengths. Control, dispatch and the tag merge
+       stand together in the west channel, and each group's chains follow one
+       curve through it, so nearby registers share a chain. If all nine join
+       a chain of 484, the chains run from 483 to 493, a spread of 2.07% of
+       the mean, over the chain check's 2%. Eight give 1.86%. The stage also
+       leaves release 1.2's chain description in place, which the chain
+       check and the shift simulation read.
+     - medium-low
+     - Each new flop joins, among the registers of its group within reach,
+       one whose chain has taken the fewest new flops, so that no chain takes
+       more than two. The stage writes the chain description of the
+       ``release_1_3`` variant.
+     - ``make check-chains`` on the ``release_1_3`` database with its own
+       chain description, and ``make shift-sim``.
