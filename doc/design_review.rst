@@ -298,8 +298,9 @@ its RTL and the metal-only scheme that is to build it on release 1.2's layout.
    * - 20
      - Step 4 puts each new flop on the leaf net of the nearest register. The
        tree builder fills leaf nets up to the kit's fanout limit of eight
-       sinks within 60 um, and a leaf that has eight already gets a ninth. Up to 200 um of wire (41 fF at the slow
-       corner) joins a net that spanned about 60 um, and every register on it
+       sinks within 60 um, and a leaf that has eight already gets a ninth.
+       Up to 200 um of wire (41 fF at the slow corner) joins a net that
+       spanned about 60 um, and every register on it
        arrives later, against 0.034 ns of skew margin on run r23 (0.566 ns
        for a limit of 0.6 ns). The ``scan_enable`` and reset nets that step 4
        joins were repaired to the same fanout limit.
