@@ -361,7 +361,7 @@ def compare(args):
     if moved or removed or added:
         failures.append(f"cell instances moved {len(moved)}, removed {len(removed)}, added {len(added)}")
     if cell_problems:
-        failures.append(f"{len(cell_problems)} cell definitions differ")
+        failures.append(f"cell definitions that differ {len(cell_problems)}")
     seconds = f"({time.time() - START:.0f} s)"
     if failures:
         lines.append(f"{NAME}: FAIL " + ", ".join(failures) + f" {seconds}")
