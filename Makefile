@@ -16,7 +16,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
   check-chains-selftest spare-report check-clock-tree check-clock-tree-selftest clock-segments clock-segments-selftest \
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
   xcheck xcheck-netlist xcheck-selftest xcheck-final xcheck-final-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
-  layout-image model cases test signoff views views-selftest
+  layout-image model cases test signoff views views-selftest gds-compare gds-compare-selftest
 
 # Flow stages
 synth:
@@ -448,6 +448,44 @@ views-selftest: $(ROUTED_STAGE)
 	grep -q '^FAIL  setup: abstract: ODB-0292' $(SELFTEST)/views_lef.log
 	@grep -h '^FAIL' $(SELFTEST)/views_spef.log $(SELFTEST)/views_lef.log
 	@echo "views-selftest: the views failed on the missing SPEF and on the truncated LEF, as they must"
+
+# Layer by layer comparison of two GDS files of the block, for a metal-only
+# release. It passes when only metal and via layers differ and fails on any
+# other layer, on a cell instance added, removed or moved, and on a cell
+# definition that differs. Set GDS_REF to the base release's GDS and GDS_NEW
+# to the changed one. It builds nothing.
+GDS_REF ?=
+GDS_NEW ?=
+GDS_REPORT ?= $(FLOW_WORK)/checks/gds_compare.rpt
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds-compare:
+	@test -n "$(GDS_REF)" || { echo "gds-compare: FAIL set GDS_REF to the base release's GDS"; exit 1; }
+	@test -n "$(GDS_NEW)" || { echo "gds-compare: FAIL set GDS_NEW to the changed GDS"; exit 1; }
+	$(GDS_PYTHON) scripts/gds_layer_compare.py $(GDS_REF) $(GDS_NEW) fac_slice $(GDS_REPORT)
+
+# Show the comparison failing on a copy of GDS_REF with one cell moved by a
+# site and on a missing file, and passing on GDS_REF itself and on a copy
+# with one Metal2 shape added
+GDS_SELFTEST ?= $(SELFTEST)/gds
+GDS_COMPARE = $(GDS_PYTHON) scripts/gds_layer_compare.py $(GDS_REF)
+gds-compare-selftest:
+	@test -n "$(GDS_REF)" || { echo "gds-compare-selftest: FAIL set GDS_REF to a final GDS of the block"; exit 1; }
+	@mkdir -p $(GDS_SELFTEST)
+	$(GDS_PYTHON) tests/cases/gds_moved_cell.py $(GDS_REF) $(GDS_SELFTEST)/moved_cell.gds $(GDS_SELFTEST)/extra_metal2.gds
+	$(GDS_COMPARE) $(GDS_REF) > $(GDS_SELFTEST)/same.log 2>&1
+	grep -q '^gds_layer_compare: PASS no layer differs' $(GDS_SELFTEST)/same.log
+	! $(GDS_COMPARE) $(GDS_SELFTEST)/moved_cell.gds > $(GDS_SELFTEST)/moved_cell.log 2>&1
+	grep -q '^gds_layer_compare: FAIL base layers differ: Activ.drawing 1/0, .*cell instances moved 1, removed 0, added 0' \
+	  $(GDS_SELFTEST)/moved_cell.log
+	$(GDS_COMPARE) $(GDS_SELFTEST)/extra_metal2.gds > $(GDS_SELFTEST)/extra_metal2.log 2>&1
+	grep -q '^gds_layer_compare: PASS only metal and via layers differ: Metal2.drawing 10/0 (' $(GDS_SELFTEST)/extra_metal2.log
+	grep -q '^ 10/0 *Metal2.drawing *metal *0 *1 ' $(GDS_SELFTEST)/extra_metal2.log
+	rm -f $(GDS_SELFTEST)/missing.gds
+	! $(GDS_COMPARE) $(GDS_SELFTEST)/missing.gds > $(GDS_SELFTEST)/missing.log 2>&1
+	grep -q '^gds_layer_compare: FAIL cannot compare: cannot read the changed GDS .*missing.gds' $(GDS_SELFTEST)/missing.log
+	@grep -h '^gds_layer_compare: \(PASS\|FAIL\)' $(GDS_SELFTEST)/same.log $(GDS_SELFTEST)/moved_cell.log \
+	  $(GDS_SELFTEST)/extra_metal2.log $(GDS_SELFTEST)/missing.log
+	@echo "gds-compare-selftest: the comparison failed on the moved cell and the missing file and passed on the same GDS and the added Metal2 shape, as it must"
 
 # Models and cases
 model:
