@@ -183,8 +183,8 @@ class Side:
 
 def xor_area(reference, changed, layer):
     """Each tile takes what only one side holds, less every shape of the other side in that tile. The
-    shapes that both sides hold cancel, so the sum over the tiles is the XOR of the whole layer, and a
-    tile where nothing differs is skipped."""
+    shapes that both sides hold cancel, so the sum over the tiles is the XOR of the whole layer. A tile
+    where nothing differs costs next to nothing, because both of its differences start empty."""
     import klayout.db as kdb
 
     class Total(kdb.TileOutputReceiver):
@@ -207,8 +207,7 @@ def xor_area(reference, changed, layer):
     total = Total()
     processor.output("total", total)
     # A layout that fits in one tile runs without tiles, and _tile is nil then
-    processor.queue("var only = (gone - after) + (new - before); "
-                    "_output(total, (gone.is_empty && new.is_empty) ? 0 : (_tile ? (only & _tile) : only).area)")
+    processor.queue("var only = (gone - after) + (new - before); _output(total, (_tile ? (only & _tile) : only).area)")
     processor.execute(f"XOR of {layer[0]}/{layer[1]}")
     return total.area * reference.layout.dbu ** 2
 
