@@ -7,12 +7,17 @@ RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fac_slice/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 SIGNOFF_CONFIG = signoff/fac_slice.toml
 
+# Release 1.3 is made from release 1.2's final database by a metal-only
+# change. The base variant is release 1.2's layout.
+CHANGE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fac_slice/release_1_3
+ORFS_CHANGE = $(ORFS) FLOW_VARIANT=release_1_3
+
 # The database that the early sign-off run and the floorplan check read. CI
 # stops after global placement; pass PLACED=$(RESULTS)/3_place.odb to hold
 # the detailed placement to the same checks.
 PLACED ?= $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth floorplan gpl place cts grt route finish check-floorplan check-floorplan-selftest check-chains \
+.PHONY: synth floorplan gpl place cts grt route finish change check-floorplan check-floorplan-selftest check-chains \
   check-chains-selftest spare-report check-clock-tree check-clock-tree-selftest clock-segments clock-segments-selftest \
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
   xcheck xcheck-netlist xcheck-selftest xcheck-final xcheck-final-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
@@ -43,6 +48,22 @@ route:
 finish:
 	$(ORFS) finish
 
+# Metal-only change of release 1.3, then its final report and GDS
+change: finish
+	$(ORFS_CHANGE) synth
+	$(MAKE) --no-print-directory $(CHANGE_RESULTS)/6_final.gds
+
+$(CHANGE_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(CHANGE_RESULTS)/1_synth.odb \
+  flow/metal_change.tcl flow/netlist_dump.tcl scripts/eco_diff.py
+	$(ORFS_CHANGE) run RUN_SCRIPT=$(CURDIR)/flow/metal_change.tcl RUN_LOG_NAME_STEM=6_0_metal_change \
+	  BASE_RESULTS=$(RESULTS) NEW_NETLIST_ODB=$(CHANGE_RESULTS)/1_synth.odb PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow
+
+$(CHANGE_RESULTS)/6_final.odb: $(CHANGE_RESULTS)/6_1_fill.odb
+	$(ORFS_CHANGE) do-6_report
+
+$(CHANGE_RESULTS)/6_final.gds: $(CHANGE_RESULTS)/6_final.odb
+	$(ORFS_CHANGE) do-gds
+
 # Floorplan and scan targets
 check-floorplan: gpl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
@@ -70,9 +91,10 @@ check-floorplan-selftest: gpl
 	@echo "check-floorplan-selftest: the check failed on the misplaced memory and pin and on the small die area goal, as it must"
 
 # Scan chains, groups and lockups against the chain description
+CHAINS ?= $(RESULTS)/scan_chains.txt
 check-chains: gpl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_chains.tcl RUN_LOG_NAME_STEM=check_chains \
-	  CHECK_ODB=$(PLACED) CHECK_CHAINS=$(RESULTS)/scan_chains.txt
+	  CHECK_ODB=$(PLACED) CHECK_CHAINS=$(CHAINS)
 
 # Spare clusters, their cells by kind and the farthest register from them
 SPARE_ODB ?= $(PLACED)
@@ -102,9 +124,11 @@ check-chains-selftest: gpl
 
 # Clock tree and hold buffers on the final database. The tree is measured
 # with the final extraction when ROUTED_SPEF names one.
-ROUTED ?= $(RESULTS)/6_final.odb
-ROUTED_SPEF ?= $(RESULTS)/6_final.spef
-ROUTED_STAGE ?= finish
+ROUTED ?= $(CHANGE_RESULTS)/6_final.odb
+ROUTED_SPEF ?= $(CHANGE_RESULTS)/6_final.spef
+ROUTED_NETLIST ?= $(CHANGE_RESULTS)/6_final.v
+ROUTED_CHAINS ?= $(CHANGE_RESULTS)/scan_chains.txt
+ROUTED_STAGE ?= change
 check-clock-tree: $(ROUTED_STAGE)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
 	  CLOCK_ODB=$(ROUTED) CLOCK_SPEF=$(ROUTED_SPEF) CLOCK_SDC=$(CURDIR)/constraints/fac_slice.sdc
@@ -181,7 +205,7 @@ xcheck-netlist: synth
 	scripts/reset_xcheck.sh --netlist $(RESULTS)/1_2_yosys.v
 
 xcheck-final: $(ROUTED_STAGE)
-	scripts/reset_xcheck.sh --final $(RESULTS)/6_final.v
+	scripts/reset_xcheck.sh --final $(ROUTED_NETLIST)
 
 # Show the reset check failing with the reset of lane 0 tied off and with
 # the live stream held idle
@@ -190,8 +214,8 @@ xcheck-selftest: synth
 	scripts/reset_xcheck.sh --selftest tests/cases/xcheck_live_valid_stuck.sed --netlist $(RESULTS)/1_2_yosys.v
 
 xcheck-final-selftest: $(ROUTED_STAGE)
-	scripts/reset_xcheck.sh --selftest tests/cases/xcheck_final_lane0_no_reset.sed --final $(RESULTS)/6_final.v
-	scripts/reset_xcheck.sh --selftest tests/cases/xcheck_live_valid_stuck.sed --final $(RESULTS)/6_final.v
+	scripts/reset_xcheck.sh --selftest tests/cases/xcheck_final_lane0_no_reset.sed --final $(ROUTED_NETLIST)
+	scripts/reset_xcheck.sh --selftest tests/cases/xcheck_live_valid_stuck.sed --final $(ROUTED_NETLIST)
 
 # Stagger of the shift group clocks
 STAGGER_NETLIST ?= $(RESULTS)/1_2_yosys.v
@@ -347,7 +371,7 @@ check-scan-enable-selftest: cts
 
 # Shift of the final netlist with delays at both corners, through every chain
 shift-sim: $(ROUTED_STAGE)
-	python3 scripts/shift_sim.py --odb $(ROUTED) --spef $(ROUTED_SPEF) --chains $(RESULTS)/scan_chains.txt \
+	python3 scripts/shift_sim.py --odb $(ROUTED) --spef $(ROUTED_SPEF) --chains $(ROUTED_CHAINS) \
 	  --work $(FLOW_WORK)/checks/shift_sim
 
 # Show the shift simulation failing on each bad input. It runs on the tree
@@ -383,8 +407,8 @@ place-image:
 # The SPEF files are the sign-off run's own extraction.
 VIEWS = $(CURDIR)/build/views
 VIEWS_WORK = $(FLOW_WORK)/checks/views
-VIEWS_GDS ?= $(RESULTS)/6_final.gds
-VIEWS_CHAINS ?= $(RESULTS)/scan_chains.txt
+VIEWS_GDS ?= $(CHANGE_RESULTS)/6_final.gds
+VIEWS_CHAINS ?= $(ROUTED_CHAINS)
 VIEWS_SPEF_SLOW ?= $(firstword $(wildcard $(CURDIR)/$(SIGNOFF_OUT)/parasitics/*slow*.spef))
 VIEWS_SPEF_FAST ?= $(firstword $(wildcard $(CURDIR)/$(SIGNOFF_OUT)/parasitics/*fast*.spef))
 VIEWS_IR ?= $(IR_OUT)
@@ -525,12 +549,14 @@ layout-image:
 SIGNOFF_OUT ?= build/signoff/full
 # Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
-signoff: finish
+signoff: change
 	@status=0; mkdir -p $(dir $(SIGNOFF_OUT)); rm -f $(SIGNOFF_OUT).log; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & pid=$$!; \
-	for check in "check-floorplan PLACED=$(RESULTS)/3_place.odb" "check-chains PLACED=$(ROUTED)" \
+	for check in "check-floorplan PLACED=$(RESULTS)/3_place.odb" "check-chains PLACED=$(ROUTED) CHAINS=$(ROUTED_CHAINS)" \
 	  "check-hold-area" xcheck xcheck-netlist xcheck-final "check-ir IR_ODB=$(ROUTED) IR_SPEF=$(ROUTED_SPEF)" gatesim-final \
-	  shift-sim; do \
+	  shift-sim "gds-compare GDS_REF=$(RESULTS)/6_final.gds GDS_NEW=$(CHANGE_RESULTS)/6_final.gds" \
+	  "gds-compare-selftest GDS_REF=$(RESULTS)/6_final.gds" \
+	  "spare-report SPARE_ODB=$(ROUTED)"; do \
 	  if $(MAKE) --no-print-directory $$check ROUTED_STAGE=; then echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check"; status=1; fi; \
 	done; \

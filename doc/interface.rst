@@ -169,7 +169,9 @@ Registers
        usual.
 
 A write to any other index is ignored and counted in ``error_count``. Bits
-above those listed are ignored. A register write applies to every fail
+above those listed are ignored, and you must write them as 0. Bit ``[2]`` of
+``live_ctrl`` is new in release 1.3. Release 1.2 ignores it, so a write of 4
+or more suppresses new fails only from release 1.3 on. A register write applies to every fail
 accepted after it, and to none accepted on the same edge or before it.
 
 Bitmap
@@ -307,9 +309,12 @@ entry, and a tag word with no present entry is not sent. The bits of
 ``live_ctrl`` combine, so with all three set no fail gets an entry.
 Suppression changes no other entry, and no latency.
 
-In a retest insertion the sequencer stops the pattern only on a fail that
-repeats an earlier insertion's fail. Set ``suppress_new`` there, so that new
-fails do not fill the live stream.
+In a retest insertion the sequencer stops the pattern only on a recurring
+fail. Write 5 to ``live_ctrl`` there (``suppress_new`` and
+``suppress_repeat``), so that only the first fail of each recurring address
+is sent. With ``suppress_new`` alone, the younger of two fails on a new
+address in one cycle, and a second fail on a new address, still have repeat
+set and are sent.
 
 Tag words leave in the order in which their fails took effect. Fails that are
 dropped in IDLE get no tag.

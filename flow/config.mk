@@ -132,6 +132,10 @@ export ECO_CELL_PAD_IN_SITES = 1
 export ECO_ROUTE_LAYERS_TCL = $(FASTROUTE_TCL)
 export ECO_ROUTE_ADJUST_TCL = $(PRE_GLOBAL_ROUTE_TCL)
 
+# Metal-only change of release 1.3
+export METAL_CHANGE_UPPER_ADJUSTMENT = 0.9
+export METAL_CHANGE_ROUTE_ATTEMPTS = 6
+
 # Stamps
 # ORFS rebuilds a stage when its netlist, constraints or views change, but not
 # when its settings or hooks do, so each group of sections above is stamped

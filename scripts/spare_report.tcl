@@ -26,6 +26,7 @@ set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 set clusters [dict create]
 set kinds [dict create]
 set faults {}
+set used_spares [dict create]
 set spare_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -42,16 +43,32 @@ foreach inst [$block getInsts] {
   dict lappend clusters "$region $index" $inst
   dict incr kinds "$kind [$master getName]"
 
-  # Check the pins: inputs on a tie cell, outputs open
+  # A spare that drives a net has been taken by a metal change
+  set used 0
+  if { $kind != "tielo" } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set used 1
+      }
+    }
+  }
+  if { $used } {
+    dict lappend used_spares "$kind [$master getName]" [$inst getName]
+  }
+
+  # Check the pins: inputs tied and outputs open, or every input driven once used
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { [$iterm isInputSignal] } {
-      if { $net == "NULL" || [$net getFirstOutput] == "NULL" ||
-           ![string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]] } {
-        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set driver [expr { $net == "NULL" ? "NULL" : [$net getFirstOutput] }]
+    if { $used } {
+      if { $driver == "NULL" && ($net == "NULL" || [llength [$net getBTerms]] == 0) } {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is used but not driven"
       }
-    } elseif { [$iterm isOutputSignal] && $kind != "tielo" && $net != "NULL" } {
-      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+    } elseif { $driver == "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
     }
   }
 }
@@ -89,6 +106,17 @@ foreach key [lsort -dictionary [dict keys $kinds]] {
 }
 puts [format "  %-27s %5d" total $total]
 
+# List the spares that a metal change has taken
+set used_total 0
+if { [dict size $used_spares] > 0 } {
+  puts "\nSpares in use"
+  foreach key [lsort -dictionary [dict keys $used_spares]] {
+    set names [dict get $used_spares $key]
+    puts [format "  %-8s %-18s %5d  %s" {*}$key [llength $names] [join $names " "]]
+    incr used_total [llength $names]
+  }
+}
+
 # Measure the distance from each register to its nearest cluster
 set farthest {0.0 ""}
 foreach cell [all_registers -cells -edge_triggered] {
@@ -106,7 +134,7 @@ foreach cell [all_registers -cells -edge_triggered] {
 }
 
 puts ""
-puts [format "Clusters %d, spare cells %d" [dict size $clusters] $total]
+puts [format "Clusters %d, spare cells %d, %d of them in use" [dict size $clusters] $total $used_total]
 puts [format "Spare area %.1f um2 of %.1f um2 of standard cells (%.2f%%)" $spare_area $cell_area \
   [expr { 100.0 * $spare_area / $cell_area }]]
 puts [format "Farthest register %.1f um from a cluster (%s)" {*}$farthest]
@@ -114,7 +142,7 @@ foreach fault [lrange $faults 0 9] {
   puts "  $fault"
 }
 if { [llength $faults] > 0 } {
-  puts "FAIL  spares: [llength $faults] pins neither tied nor open"
+  puts "FAIL  spares: [llength $faults] pins neither tied nor open, nor driven on a spare in use"
   exit 1
 }
-puts "spare_report: every spare input tied, every output open"
+puts "spare_report: every free spare input tied and output open, every input of a spare in use driven"

@@ -1,0 +1,259 @@
+# Metal-only change on release 1.2's layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/netlist_dump.tcl
+
+foreach variable {BASE_RESULTS NEW_NETLIST_ODB PROJECT_DIR} {
+  if { ![info exists ::env($variable)] || $::env($variable) == "" } {
+    utl::error FLW 970 "$variable is not set."
+  }
+}
+set base_odb $::env(BASE_RESULTS)/6_final.odb
+set base_sdc $::env(BASE_RESULTS)/6_final.sdc
+set base_chains $::env(BASE_RESULTS)/scan_chains.txt
+foreach file [list $base_odb $base_sdc $base_chains $::env(NEW_NETLIST_ODB)] {
+  if { ![file readable $file] } {
+    utl::error FLW 971 "Cannot read $file."
+  }
+}
+set work $::env(OBJECTS_DIR)/metal_change
+file mkdir $work
+
+# Dump the new netlist in a process of its own
+set script $work/new_dump.tcl
+set stream [open $script w]
+puts $stream "source $::env(FLOW_DIR)/netlist_dump.tcl"
+puts $stream "read_db $::env(NEW_NETLIST_ODB)"
+puts $stream "dump_block \[ord::get_db_block\] $work/new.dump"
+close $stream
+file delete $work/new.dump
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+if { ![file exists $work/new.dump] } {
+  utl::error FLW 972 "The new netlist was not dumped."
+}
+
+# Load release 1.2 and dump it
+file copy -force $base_odb $::env(RESULTS_DIR)/6_0_base.odb
+file copy -force $base_sdc $::env(RESULTS_DIR)/6_0_base.sdc
+load_design 6_0_base.odb 6_0_base.sdc
+set block [ord::get_db_block]
+dump_block $block $work/base.dump
+
+# Plan the change onto the spares
+set edits $work/edits.tcl
+file delete $edits
+exec python3 $::env(PROJECT_DIR)/scripts/eco_diff.py --base $work/base.dump --new $work/new.dump \
+  --liberty [lindex $::env(SLOW_LIB_FILES) 0] --edits $edits --report $::env(REPORTS_DIR)/6_0_metal_change.rpt \
+  --chains $base_chains --chains-out $::env(RESULTS_DIR)/scan_chains.txt --work $work >@ stdout 2>@ stderr
+if { ![file exists $edits] } {
+  utl::error FLW 973 "The change planner wrote no edits."
+}
+
+# Record every net's pins before the change
+proc net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+set before [net_pins $block]
+set placements {}
+foreach inst [$block getInsts] {
+  lappend placements [$inst getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+
+# Apply the edits
+proc eco_create_net { block name } {
+  if { [$block findNet $name] != "NULL" } {
+    utl::error FLW 974 "Net $name exists already."
+  }
+  odb::dbNet_create $block $name
+}
+
+proc eco_iterm { block inst_name pin } {
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    utl::error FLW 975 "No instance $inst_name."
+  }
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" } {
+    utl::error FLW 976 "No pin $pin on $inst_name."
+  }
+  return $iterm
+}
+
+proc eco_move_pin { block inst_name pin old_name new_name } {
+  set iterm [eco_iterm $block $inst_name $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getName] != $old_name } {
+    utl::error FLW 977 "$inst_name/$pin is not on $old_name."
+  }
+  set target [$block findNet $new_name]
+  if { $target == "NULL" } {
+    utl::error FLW 978 "No net $new_name."
+  }
+  $iterm disconnect
+  $iterm connect $target
+}
+
+proc eco_connect { block inst_name pin net_name } {
+  set iterm [eco_iterm $block $inst_name $pin]
+  set target [$block findNet $net_name]
+  if { $target == "NULL" } {
+    utl::error FLW 979 "No net $net_name."
+  }
+  # Spares and their tie nets are dont_touch until a change uses them
+  set inst [$iterm getInst]
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+  }
+  set net [$iterm getNet]
+  if { $net != "NULL" } {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $held
+  }
+  $iterm connect $target
+}
+
+source $edits
+
+# Free tie nets that lost every load
+set freed 0
+foreach net [$block getNets] {
+  if { [string match spare_*_tielo*_net [$net getName]] && [llength [$net getITerms]] == 1 } {
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
+    incr freed
+  }
+}
+puts "Metal change: $freed spare tie nets with no load left removed"
+
+# Check that nothing moved or changed master
+set index 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [lindex $placements $index] != $name || [lindex $placements [expr { $index + 1 }]] != [$inst getLocation] \
+         || [lindex $placements [expr { $index + 2 }]] != [$inst getOrient] \
+         || [lindex $placements [expr { $index + 3 }]] != [[$inst getMaster] getName] } {
+    utl::error FLW 969 "Instance $name moved or changed during the metal change."
+  }
+  incr index 4
+}
+
+# Remove the wires of the nets whose pins changed
+set after [net_pins $block]
+set changed_nets {}
+dict for {name pins} $after {
+  if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
+    continue
+  }
+  set net [$block findNet $name]
+  lappend changed_nets $net
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+}
+set removed 0
+dict for {name pins} $before {
+  if { ![dict exists $after $name] } {
+    incr removed
+  }
+}
+puts "Metal change: [llength $changed_nets] nets changed or added, $removed removed"
+set stream [open $::env(REPORTS_DIR)/6_0_metal_change_nets.txt w]
+foreach net $changed_nets {
+  puts $stream [$net getName]
+}
+close $stream
+
+# Route the changed nets globally
+# Global routing skips every net that has wires and keeps their guides, so
+# only the changed nets get new guides. The layer adjustments are cleared,
+# since the kept wires already count as used.
+# Steer the changed nets onto Metal2 and Metal3. Routed freely up to Metal5,
+# eight long nets broke the antenna rule, and a diode, the usual repair,
+# would change the base layers. Held to Metal2 and Metal3 alone, detailed
+# routing could not pass the supply via stacks.
+source $::env(FASTROUTE_TCL)
+foreach layer {Metal2 Metal3} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+foreach layer {Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer $::env(METAL_CHANGE_UPPER_ADJUSTMENT)
+}
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/6_0_metal_change_congestion.rpt
+foreach net $changed_nets {
+  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    utl::error FLW 968 "Changed net [$net getName] has no guides."
+  }
+}
+
+# Route the changed nets in detail around the kept wires, along their
+# guides. The router checks every net's guides against the layer range, so
+# the flow's range is set again.
+source $::env(FASTROUTE_TCL)
+# The router leaves wires that it did not lay itself alone for its first
+# three passes, so each call stops there. Changed nets still in a violation
+# lose their wires and are routed again, so unchanged nets keep theirs.
+set changed_names [lmap net $changed_nets { $net getName }]
+set route_args [list -or_seed $::env(OR_SEED) -droute_end_iter 3 -verbose 1]
+set violations -1
+for { set attempt 1 } { $attempt <= $::env(METAL_CHANGE_ROUTE_ATTEMPTS) } { incr attempt } {
+  set drc_report $::env(REPORTS_DIR)/6_0_metal_change_drc_$attempt.rpt
+  file delete $drc_report
+  log_cmd detailed_route -output_drc $drc_report {*}$route_args
+  if { ![file exists $drc_report] } {
+    utl::error FLW 967 "Detailed routing wrote no report at $drc_report."
+  }
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  set violations [regexp -all -line {^violation type:} $text]
+  set blamed {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source $sources {
+      if { [regexp {^net:(.+)$} $source -> name] && $name in $changed_names && $name ni $blamed } {
+        lappend blamed $name
+      }
+    }
+  }
+  puts "Metal change: attempt $attempt left $violations routing violations on [llength $blamed] changed nets"
+  if { $violations == 0 || [llength $blamed] == 0 } {
+    break
+  }
+  foreach name $blamed {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_connect
+
+set routed [design_is_routed -verbose]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_0_metal_change_antennas.log]
+puts "Metal change: $violations routing violations, routed [expr { $routed ? "yes" : "no" }], $antennas antenna nets"
+if { !$routed } {
+  utl::error FLW 966 "The metal change left unrouted nets."
+}
+
+# Write the fill stage of this variant
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $base_sdc $::env(RESULTS_DIR)/6_final.sdc
