@@ -65,7 +65,7 @@
       "+test=bist",
       "+test=bist +plant_fault=bank5",
       "+test=random",
-      "+test=counters",
+      "+test=suppress",
       "+test=bist_ports +plant_port_faults"
     ]
   },

@@ -215,7 +215,8 @@ class FacModel:
         self.fail_count = saturate(self.fail_count + 1, 65535)
         if not recurring and not repeat:
             self.new_count = saturate(self.new_count + 1, 32767)
-        suppressed = (self.live_ctrl & 1 and repeat) or (self.live_ctrl & 2 and recurring)
+        suppressed = ((self.live_ctrl & 1 and repeat) or (self.live_ctrl & 2 and recurring)
+                      or (self.live_ctrl & 4 and not recurring and not repeat))
         if not suppressed:
             entry = 1 << 31 | recurring << 30 | repeat << 29 | info << 16 | address
             out.append(("tag", lane, entry, self.epoch))
@@ -244,7 +245,7 @@ class FacModel:
             if index == SITE_ID:
                 self.site_id = value & 0xFF
             elif index == LIVE_CTRL:
-                self.live_ctrl = value & 3
+                self.live_ctrl = value & 7
             else:
                 self.error_count = saturate(self.error_count + 1, 255)
         elif kind == COMMAND:

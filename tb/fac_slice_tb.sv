@@ -538,6 +538,52 @@ module fac_slice_tb;
                      segment_stalls[segment], segment));
   endfunction
 
+  // compare each tag's latency with that of the same lane's fail in an earlier copy of the steps
+  function automatic void check_same_latency();
+    int base;
+    int compared;
+    int count;
+    int pairs;
+    int first [2];
+    int second [2];
+    int latency [2];
+    base = int'(word_of(pc, 0));
+    compared = int'(word_of(pc, 1));
+    count = int'(arg_of(pc));
+    pairs = 0;
+    for (int k = 0; k < count; k++) begin
+      first = '{-1, -1};
+      second = '{-1, -1};
+      for (int i = 0; i < live_count; i++)
+        if (item_kind(i) == ITEM_TAG && item_step(i) == base + k)
+          first[item_lane(i)] = i;
+        else if (item_kind(i) == ITEM_TAG && item_step(i) == compared + k)
+          second[item_lane(i)] = i;
+      for (int l = 0; l < 2; l++) begin
+        if (first[l] < 0 || second[l] < 0)
+          continue;
+        if (tag_cycle[first[l]] < 0 || tag_cycle[second[l]] < 0) begin
+          fail("latency comparison: a tag was not delivered");
+          return;
+        end
+        latency[0] = tag_cycle[first[l]] - step_edge[base + k];
+        latency[1] = tag_cycle[second[l]] - step_edge[compared + k];
+        if (latency[0] != latency[1]) begin
+          fail($sformatf("tag %s left %0d cycles after its fail, the same fail %0d cycles in steps from %0d",
+                         entry_text(item_value(second[l])[31:0]), latency[1], latency[0], base));
+          return;
+        end
+        pairs++;
+      end
+    end
+    if (pairs == 0) begin
+      fail("latency comparison: no tag in both copies");
+      return;
+    end
+    $display("[%0d] %0d tags of steps from %0d left with the latency of steps from %0d", cycle, pairs,
+             compared, base);
+  endfunction
+
   function automatic void print_phase();
     logic [95:0] text;
     string name;
@@ -703,6 +749,11 @@ module fac_slice_tb;
         end
         OP_NO_STALL: begin
           check_no_stall();
+          next_op();
+          again = 1'b1;
+        end
+        OP_SAME_LATENCY: begin
+          check_same_latency();
           next_op();
           again = 1'b1;
         end

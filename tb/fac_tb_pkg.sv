@@ -17,6 +17,7 @@ package fac_tb_pkg;
   localparam int OP_PHASE = 9;
   localparam int OP_BLOCK = 10;
   localparam int OP_NO_STALL = 11;
+  localparam int OP_SAME_LATENCY = 12;
 
   // step flag bits
   localparam int F_LANE0 = 0;
