@@ -1823,6 +1823,8 @@ def case_suppress():
         case.config(fm.LIVE_CTRL, 0)
         case.drain()
 
+    # let a late tag of a suppressed fail show before the run ends
+    case.wait(16)
     case.end()
     return case
 
