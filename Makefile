@@ -16,7 +16,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
   check-chains-selftest spare-report check-clock-tree check-clock-tree-selftest clock-segments clock-segments-selftest \
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
   xcheck xcheck-netlist xcheck-selftest xcheck-final xcheck-final-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
-  layout-image model cases test signoff views views-selftest
+  layout-image model cases suppress-mutants suppress-mutants-selftest bench-findings test signoff views views-selftest
 
 # Flow stages
 synth:
@@ -455,6 +455,27 @@ model:
 
 cases:
 	python3 model/gen_cases.py
+
+# Mutants of the suppress_new logic, each against every bench run. The
+# sign-off draw may miss these lines, so every one is tried here.
+suppress-mutants:
+	python3 scripts/bench_probe.py --out build/bench_probe/mutants mutants
+
+# Show the probe failing with the suppress run left out, on mutants that no
+# other run can see
+suppress-mutants-selftest:
+	@mkdir -p build/bench_probe
+	! python3 scripts/bench_probe.py --out build/bench_probe/selftest mutants --leave-out +test=suppress \
+	  --only fac_control.written_bit_stuck_0 --only fac_control.reset_lost > build/bench_probe/selftest.log 2>&1
+	grep -q '^bench_probe: SURVIVED fac_control.written_bit_stuck_0' build/bench_probe/selftest.log
+	grep -q '^bench_probe: SURVIVED fac_control.reset_lost' build/bench_probe/selftest.log
+	@grep '^bench_probe: \(SURVIVED\|FAIL\)' build/bench_probe/selftest.log
+	@echo "suppress-mutants-selftest: the probe failed without the suppress run, as it must"
+
+# Cases of open findings, outside the sign-off bench. This fails while any
+# finding is open.
+bench-findings:
+	python3 scripts/bench_probe.py --out build/bench_probe/findings runs +test=pair_backlog_address +test=pair_backlog_slots
 
 # What CI runs on every landing
 test:

@@ -928,10 +928,41 @@ the end of a run.
      - A read fault, then a write fault, on one port of one macro at a time,
        and a bridge that only checkerboard data shows
      - Memory BIST
-   * - ``random``, ``counters``
-     - Mixed traffic with random back-pressure and a reset, and counter
+   * - ``suppress``
+     - One traffic of every fail class with ``live_ctrl`` at 0, 4, 5, 6 and
+       7, each after a LOAD of the same history. Writes on either lane with
+       fails on the other lane on the same edge and on the edges before and
+       after, writes held behind a STATUS and behind a bank conflict, a live
+       stall, and random writes of every value. Reset in IDLE, INSERT,
+       CLEAR, LOAD, SWEEP and BIST with ``suppress_new`` set, twice in each
+       state, once followed by new fails that must be tagged and once with a
+       fail and a write of ``live_ctrl`` at E4
+     - Registers and live stream: the edge of a write, zero entries, no
+       tag word without an entry, latency unchanged fail by fail,
+       ``new_count`` of suppressed fails, the reset value
+   * - ``random``
+     - Mixed traffic with random back-pressure and a reset, then counter
        saturation
      - General
+
+The sign-off bench takes twelve runs at most, so counter saturation runs at
+the end of ``random``. The bench drains on the outputs that it expects, and a
+suppressed fail has none, so ``suppress`` waits 16 cycles after such a drain
+before it times the next edge, and once more before it ends, so that a stray
+tag is still seen. No register can be written in BIST, so the BIST case of
+``suppress`` sets ``suppress_new`` before the reset that starts BIST and
+resets again 2,000 cycles into it.
+
+Two cases of an open finding are kept outside the sign-off bench, and ``make
+bench-findings`` fails while the finding is open. When a bank conflict leaves
+lane 1 one fail behind, a pair of fails on one word from the next edge goes
+out in two tag words. Lane 0's fail leaves with the held lane 1 fail, and lane
+1's fail a cycle later. ``pair_backlog_address`` has the pair on one address
+and ``pair_backlog_slots`` on two slots of one word. The interface gives such
+a pair as one operation in one tag word (interface, Where requests meet). Its
+repeat flags are still correct. ``suppress`` idles the lanes for two or three
+cycles ahead of each such pair in its traffic, so that its checks are not
+stopped by this finding.
 
 The project's own checks stand beside the bench: the four-state reset check
 in Icarus on the RTL and on the synthesized and final netlists (``make
@@ -964,6 +995,22 @@ offsets, while the sign-off command's proof over the whole design ran out of
 time and counts the mutant as a survivor. The ``sweeps`` run tries split
 points around offsets 0, 32 and 64, which catches the neighbouring variants
 of that mutant.
+
+The sign-off draw seldom lands on the ``suppress_new`` logic. Of the default
+draw and seeds 1 to 3, only seed 1 drew a mutant there (``~repeated``
+inverted in the entry term of ``live_path``), and ``suppress`` caught it.
+``make suppress-mutants`` therefore tries all 52 mutants of that logic, each
+against every bench run. They cover bit 2 of the written value, of the kept
+value and of the register (stuck at 0 or 1, or inverted), its reset value
+and its lost reset, the select and both inputs of each lane's
+``dispatch_suppress_new``, every bit of the three carry stages stuck at 0 and
+1, and each operator of each lane's entry term. In the probe's run on the
+commit that added ``suppress``, all 52 were caught, every one by
+``suppress``. ``make suppress-mutants-selftest`` leaves ``suppress`` out
+and shows the probe failing, with the written bit stuck at 0 and the lost
+reset surviving every other run. The probe builds the bench in Verilator on
+a copy of the RTL with plain models of the kit cells, not through the
+sign-off command.
 
 ``make shift-sim`` simulates the shift of the final netlist with delays at
 both corners. It checks that each group edge moves only its own group, that
