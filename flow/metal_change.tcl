@@ -182,13 +182,12 @@ foreach net $changed_nets {
 close $stream
 
 # Route the changed nets globally
-# Global routing skips every net that has wires and keeps their guides, so
-# only the changed nets get new guides. The layer adjustments are cleared,
-# since the kept wires already count as used.
-# Steer the changed nets onto Metal2 and Metal3. Routed freely up to Metal5,
-# eight long nets broke the antenna rule, and a diode, the usual repair,
-# would change the base layers. Held to Metal2 and Metal3 alone, detailed
-# routing could not pass the supply via stacks.
+# Global routing skips every net that has wires and keeps its guides, so only
+# the changed nets get new guides. Incremental global routing gave no guides
+# to nets that had only lost a pin. Steer the changed nets onto Metal2 and
+# Metal3: routed freely up to Metal5, eight long nets broke the antenna rule,
+# and a diode, the usual repair, would change the base layers. Held to Metal2
+# and Metal3 alone, detailed routing could not pass the supply via stacks.
 source $::env(FASTROUTE_TCL)
 foreach layer {Metal2 Metal3} {
   set_global_routing_layer_adjustment $layer 0.0
@@ -203,49 +202,24 @@ foreach net $changed_nets {
   }
 }
 
-# Route the changed nets in detail around the kept wires, along their
-# guides. The router checks every net's guides against the layer range, so
-# the flow's range is set again.
+# Route in detail along the guides
+# The router checks every net's guides against the layer range, so the
+# flow's range is set again. It also lays again some unchanged nets near the
+# new wires, which the frozen check counts.
 source $::env(FASTROUTE_TCL)
-# The router leaves wires that it did not lay itself alone for its first
-# three passes, so each call stops there. Changed nets still in a violation
-# lose their wires and are routed again, so unchanged nets keep theirs.
-set changed_names [lmap net $changed_nets { $net getName }]
-set route_args [list -or_seed $::env(OR_SEED) -droute_end_iter 3 -verbose 1]
-set violations -1
-for { set attempt 1 } { $attempt <= $::env(METAL_CHANGE_ROUTE_ATTEMPTS) } { incr attempt } {
-  set drc_report $::env(REPORTS_DIR)/6_0_metal_change_drc_$attempt.rpt
-  file delete $drc_report
-  log_cmd detailed_route -output_drc $drc_report {*}$route_args
-  if { ![file exists $drc_report] } {
-    utl::error FLW 967 "Detailed routing wrote no report at $drc_report."
-  }
-  set stream [open $drc_report]
-  set text [read $stream]
-  close $stream
-  set violations [regexp -all -line {^violation type:} $text]
-  set blamed {}
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach source $sources {
-      if { [regexp {^net:(.+)$} $source -> name] && $name in $changed_names && $name ni $blamed } {
-        lappend blamed $name
-      }
-    }
-  }
-  puts "Metal change: attempt $attempt left $violations routing violations on [llength $blamed] changed nets"
-  if { $violations == 0 || [llength $blamed] == 0 } {
-    break
-  }
-  foreach name $blamed {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
+set drc_report $::env(REPORTS_DIR)/6_0_metal_change_drc.rpt
+file delete $drc_report
+log_cmd detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 global_connect
 
+# Judge the routing, since a stale or missing report must not pass
+if { ![file exists $drc_report] } {
+  utl::error FLW 967 "Detailed routing wrote no report at $drc_report."
+}
+set stream [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
 set routed [design_is_routed -verbose]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_0_metal_change_antennas.log]
 puts "Metal change: $violations routing violations, routed [expr { $routed ? "yes" : "no" }], $antennas antenna nets"

@@ -194,6 +194,7 @@ class Netlist:
                 else:
                     self.loads[net].append((current, pin))
         self.cells = cells
+        self.alias = {}
         for name, inst in self.insts.items():
             if inst["master"] not in cells and not inst["master"].startswith("RM_"):
                 if inst["pins"]:
@@ -236,7 +237,7 @@ def simulate(netlist, variables, seed, zero_keys=(), forced=None, order=None):
     for name, inst in netlist.insts.items():
         if not netlist.is_state(inst):
             continue
-        key = register_key(name)
+        key = netlist.alias.get(name, register_key(name))
         for pin, direction in inst["dirs"].items():
             if direction == "OUTPUT":
                 variable = f"{key}:{pin}"
@@ -296,7 +297,7 @@ def endpoints(netlist, values):
     for name, inst in netlist.insts.items():
         if not netlist.is_state(inst):
             continue
-        key = register_key(name)
+        key = netlist.alias.get(name, register_key(name))
         clocks = netlist.cells[inst["master"]]["clocks"] if inst["master"] in netlist.cells else set()
         for pin, direction in inst["dirs"].items():
             if direction == "OUTPUT" or pin in clocks or pin in SHIFT_PINS:
@@ -389,12 +390,16 @@ def main():
         ones = popcount(value)
         return 8 <= ones <= WIDTH - 8
 
+    # Nets behind a rectification point change with it, so the new logic may
+    # not read them, or it would close a loop
+    blocked = set()
+
     def base_equivalents(net):
         """Release 1.2 nets with the new net's value, or None."""
         value = new_values.get(net, 0)
         if value != zero_values.get(net, 0):
             return None
-        candidates = by_value.get(value, [])
+        candidates = [c for c in by_value.get(value, []) if c not in blocked]
         if not candidates:
             return None
         if trusted(value):
@@ -525,6 +530,19 @@ def main():
         points.append((target, net))
         print(f"eco_diff: point {target} takes new net {net}, {len(remaining)} endpoints left")
 
+    # Block the fan-out of every point
+    frontier = [target for target, _ in points]
+    while frontier:
+        net = frontier.pop()
+        if net in blocked:
+            continue
+        blocked.add(net)
+        for user in base_users[net]:
+            for pin, out in base.insts[user]["pins"].items():
+                if base.insts[user]["dirs"][pin] == "OUTPUT":
+                    frontier.append(out)
+    print(f"eco_diff: {len(blocked)} nets lie behind the points and are not read by the new logic")
+
     # Collect the new logic
     roots = {}
     for target, net in points:
@@ -565,12 +583,50 @@ def main():
     mapped = map_logic(new, logic, inputs, roots_needed, args.liberty, cells, args.work)
 
     plan = place_change(base, new, points, roots, inputs, mapped, register_inputs, added_registers, args)
+    check_plan(base, new, plan, new_ends, args.seed)
     write_edits(plan, args.edits)
     write_report(plan, changed, points, added_registers, args.report)
     if args.chains_out:
         update_chains(args.chains, args.chains_out, plan)
     print(f"eco_diff: PASS {len(plan['cells'])} spare cells and {len(plan['flops'])} spare flops used, "
           f"{len(plan['nets'])} nets changed")
+
+
+def check_plan(base, new, plan, new_ends, seed):
+    """Apply the plan to release 1.2's netlist and simulate it again."""
+    outputs = {"X", "Y", "Q"}
+    for inst, pin, old, net in plan["moves"]:
+        base.insts[inst]["pins"][pin] = net
+    for inst, pin, net in plan["connect"]:
+        base.insts[inst]["pins"][pin] = net
+        base.insts[inst]["dirs"][pin] = "OUTPUT" if pin in outputs else "INPUT"
+    for flop in plan["flops"]:
+        base.alias[flop["spare"]] = flop["register"]
+    base.driver = {}
+    base.loads = defaultdict(list)
+    for port, (direction, net) in base.ports.items():
+        if net:
+            if direction == "INPUT":
+                base.driver[net] = ("port", port)
+            else:
+                base.loads[net].append(("port", port))
+    for name, inst in base.insts.items():
+        for pin, net in inst["pins"].items():
+            if inst["dirs"][pin] == "OUTPUT":
+                if net in base.driver:
+                    fail(f"net {net} has two drivers after the change")
+                base.driver[net] = (name, pin)
+            else:
+                base.loads[net].append((name, pin))
+    values = simulate(base, set(), seed, order=topological_order(base))
+    ends = endpoints(base, values)
+    missing = [key for key in new_ends if key not in ends and key.rsplit(":", 1)[0] in base.alias.values()]
+    wrong = sorted(key for key in new_ends if key in ends and ends[key][0] != new_ends[key][0])
+    if missing or wrong:
+        fail(f"the changed netlist differs from the new one at {len(wrong)} endpoints {wrong[:5]}, "
+             f"{len(missing)} missing {missing[:5]}")
+    print(f"eco_diff: the changed netlist matches the new one at {len([k for k in new_ends if k in ends])} "
+          "endpoints over every vector")
 
 
 def map_logic(new, logic, inputs, roots, liberty, cells, work):
