@@ -22,7 +22,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
   xcheck xcheck-netlist xcheck-selftest xcheck-final xcheck-final-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
   layout-image model cases suppress-mutants suppress-mutants-selftest bench-findings test signoff views views-selftest \
-  gds-compare gds-compare-selftest
+  gds-compare gds-compare-selftest change-image
 
 # Flow stages
 synth:
@@ -557,6 +557,13 @@ LAYOUT_IMAGE ?= build/flow/final.png
 layout-image:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_image.tcl RUN_LOG_NAME_STEM=layout_image \
 	  IMAGE_ODB=$(ROUTED) IMAGE_PNG=$(abspath $(LAYOUT_IMAGE))
+
+# Picture of the metal change, its changed nets highlighted
+CHANGE_IMAGE ?= build/flow/change.png
+change-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(ROUTED) IMAGE_PNG=$(abspath $(CHANGE_IMAGE)) \
+	  IMAGE_NETS=$(FLOW_WORK)/reports/ihp-sg13g2/fac_slice/release_1_3/6_0_metal_change_nets.txt \
+	  openroad -gui -no_splash $(CURDIR)/scripts/change_image.tcl
 
 # The whole sign-off: the flow to GDS, the sign-off command on every check,
 # mode and corner, and the project's own checks. Every step runs even when
