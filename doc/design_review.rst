@@ -344,3 +344,20 @@ its RTL and the metal-only scheme that is to build it on release 1.2's layout.
        ``release_1_3`` variant.
      - ``make check-chains`` on the ``release_1_3`` database with its own
        chain description, and ``make shift-sim``.
+
+The fixes of this table stand as follows after trial m1 (runs, trial m1 on
+run r23's database). Rows 17 to 19 are done: the model keeps three bits,
+``commands`` writes 0xFFF8, ``random`` draws every value, and the interface
+gives the retest setting and the reserved bits. Row 14 is done by the
+planner, which maps a constant-high reset onto the nearest tie-high net of
+release 1.2 with a free load. Row 20 is done for the leaf, ``scan_enable``
+and reset nets (fewer than eight loads), and the tree is timed by sign-off's
+clocks check, not by the stage. Row 21 is done for the cut (the new flop
+takes the launching register's Q, so shift hold buffers stay), and hold is
+timed by sign-off; no spare is used as a delay yet. Row 22 is done: each new
+flop joins the shortest chain within reach (483 to 486 in trial m1) and the
+stage writes the variant's chain description. Row 16 is done with the
+configuration pointing at the ``release_1_3`` variant and a ``[frozen]``
+section; release 1.2 is signed off at its own commit rather than through a
+variable. Row 15 is open: the start database is the one that the same
+``make signoff`` builds, and no checksum of release 1.2's database is kept.

@@ -1046,47 +1046,66 @@ Release 1.3 adds bit ``[2]`` of ``live_ctrl`` (``suppress_new``) on release
 1.2's layout, by changing metal and via masks only. Release 1.2's four
 changed units are kept in ``rtl/release_1_2`` and the base variant of the
 flow reads them in place of the current ones, in the same file order, so that
-``make finish`` still builds release 1.2's layout. The ``release_1_3`` variant
-synthesizes the current RTL, and its layout is made from release 1.2's final
-database by one scripted stage (``make metal-change``).
+``make finish`` still builds release 1.2's layout. Its synthesized database
+is byte for byte that of run r23 (a synthesis of the base variant from
+these files, compared by checksum). The ``release_1_3`` variant synthesizes
+the current RTL, and ``make change`` makes its layout from release 1.2's
+final database in one scripted stage (``flow/metal_change.tcl``), followed
+by the stock final report and GDS steps.
 
 The new bit is carried in registers of its own (``live_ctrl[2]``,
 ``dispatch_suppress_new`` and ``carry_suppress_new``), so that every register
-of release 1.2 keeps its name. The stage then works as follows.
+of release 1.2 keeps its name. The stage works as follows.
 
-1. Both netlists are simulated side by side on random bit-parallel vectors,
-   with registers matched by name, ``test_mode`` and ``scan_enable`` low,
-   and the outputs of new registers as free inputs. A register, memory pin
-   or output whose next value differs is a changed endpoint.
+1. Both netlists are dumped and simulated side by side on 8,192 random
+   vectors (``scripts/eco_diff.py``), with registers matched by name,
+   ``test_mode`` and ``scan_enable`` low, and the outputs of new registers as
+   free inputs. Segments of the vectors hold ones at 1/2 down to 1/32 and up
+   to 15/16, so that wide ANDs and ORs change too. A register, memory pin or
+   output whose next value differs is a changed endpoint. New registers that
+   nothing reads are left out, as the layout flow leaves them out.
 2. A net of the new netlist that depends on a new register, and that equals
-   a net of release 1.2 once the new registers are held at 0, is a
-   rectification point. The release 1.2 net is cut from its loads and they
-   are driven by the new logic instead. Points are taken until every changed
-   endpoint matches on every vector.
+   a net of release 1.2 once the new registers are held at 0, gives a
+   rectification point. The release 1.2 net is forced to the new value, and
+   the point that mends the most endpoints and breaks none is taken, until
+   every endpoint matches. Its functional loads move to the new logic.
 3. The new logic is the new netlist's cone behind each point and behind each
-   new register's D, cut at nets that release 1.2 already has. It is mapped
-   by Yosys and ABC onto the spare cell kinds.
-4. Each new cell takes the nearest free spare of its kind. A new register
-   takes the nearest spare flop, its clock from the leaf net of the nearest
-   register on the same clock in the new netlist, its reset from the nearest
-   net that carries that reset, and a place in that register's chain right
-   after it, with ``scan_enable`` on its SCE pin.
-5. Only the changed nets lose their wires. Global routing runs
-   incrementally, then detailed routing, and the database is written as the
-   fill stage of the ``release_1_3`` variant. The stock final report and GDS
-   steps follow.
+   new register's inputs, cut at nets that release 1.2 already has, but
+   never at a net behind a point. Yosys and ABC map it onto the spare kinds.
+   A constant input takes a tie net of release 1.2 with a free load.
+4. Each new register takes the spare flop nearest to the registers whose
+   names it continues, and each gate the nearest free spare of its kind. A
+   new register joins a leaf net of its clock with fewer than eight sinks,
+   takes ``scan_enable`` from a driver with a free load, and enters the
+   shortest chain within reach right after a register on that leaf, at the
+   register's Q, so that the link's hold buffers stay.
+5. The planner applies the plan to release 1.2's netlist, simulates it again,
+   and fails on a loop or on any endpoint that differs from the new netlist.
+6. Only the nets whose pins changed lose their wires and get new guides,
+   steered to Metal2 and Metal3 (upper layers at 0.9 adjustment). Detailed
+   routing follows, and the database is written as the fill stage of the
+   ``release_1_3`` variant with the variant's chain description.
 
-Two checks prove that the change is metal only. Sign-off's frozen check
-compares the final database with release 1.2's and keeps placement, base
-layers, ports, pins, pin order and outline, and the wires of every metal
-layer that the change does not route on. ``make gds-compare`` compares the
-GDS with release 1.2's by layer, lists each layer that differs with its
-added and removed shapes and XOR area, and fails on any difference below
-Metal1 or any instance that was added, removed or moved.
+The flow places no metal fill, so no fill is redone. Two checks prove that
+the change is metal only. Sign-off's frozen check compares the final
+database with release 1.2's and keeps placement, base layers, ports, pins,
+pin order and outline, and the TopMetal1 and TopMetal2 wires. ``make
+gds-compare`` compares the GDS with release 1.2's by layer, lists each layer
+that differs with its added and removed shapes and XOR area, and fails on any
+difference outside the metal and via layers, or on any instance that was
+added, removed or moved. It is shown failing on a cell moved by one site
+(``make gds-compare-selftest``). ``make spare-report`` lists the spares in
+use, and ``make change-image`` draws the changed nets.
 
-No cell is moved or resized. If a path through the new logic misses timing
-on metal alone, the stage reports it, and the next base-layer build would
-need spares closer to it.
+No cell is moved or resized. Trial m1, the change on run r23's database,
+passed both checks but did not close on metal alone: six nets broke the
+antenna rule, the detailed router laid 97 unchanged nets again and left 32
+nets open, clock trunks with the double-width rule among them, and a lane 1
+path through a spare in another cluster missed setup by 0.462 ns (runs, trial m1). The spare clusters
+have no antenna diode, while release 1.2 relies on 1,049. The next
+base-layer build needs a diode in each cluster, more than one spare flop in
+the clusters of the live path, dispatch and control, and a routing step that
+holds unchanged nets.
 
 RTL freeze
 ~~~~~~~~~~

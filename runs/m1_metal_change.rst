@@ -1,0 +1,149 @@
+Trial m1: the metal-only change of release 1.3 on run r23's database
+====================================================================
+
+Trial m1 applies the release 1.3 change (``live_ctrl`` bit ``suppress_new``)
+to run r23's final database with ``flow/metal_change.tcl``, in a work folder
+of its own, at six threads. Run r23 is the release 1.2 candidate that failed
+sign-off on three capacitance pins, so those three pins fail here too. Run
+r24 is release 1.2's closing run and was still running, so trial m1 stands
+in for it. The stage's script was that of commit 37b8f40, and its planner
+lacked the loop fix of that commit, which came after the sign-off run below.
+
+Figures come from the planner's report (``6_0_metal_change.rpt``), the
+stage's log, ``make gds-compare`` and a sign-off run of a copy of the
+configuration with the trial's files and ``--only
+equiv,frozen,structure,antenna,routing,slack,electrical,clocks``. DRC, LVS,
+the drop, the views and the project's own checks were not run on the trial.
+
+What the change uses
+--------------------
+
+The planner found 40 endpoints that differ (``tag_valid`` and tag word bits
+of both lanes) and nine new registers, and left out five registers that the
+new synthesis keeps and nothing reads (bit 29 of the lane heads, bit 30 of
+the BIST operation), as the layout flow had. Two rectification points fix
+every endpoint: ``live/present[0]`` and, for lane 1, ``live/_0383_`` (the
+suppress_recurring term of ``present[1]``). The new logic, mapped by ABC onto
+the spare kinds, took 15 gates in the run below and 19 after the loop fix.
+
+.. list-table:: Spare flops for the new registers
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Register
+     - Spare
+     - From its anchor
+   * - ``control/live_ctrl[2]``
+     - ``spare_dispatch_1_flop0``
+     - 52.6 um
+   * - ``dispatch/dispatch_suppress_new[0]``, ``[1]``
+     - ``spare_dispatch_0_flop0``, ``spare_bank6_0_flop0``
+     - 245.5 um, 252.9 um
+   * - ``live/carry_suppress_new[0]`` to ``[5]``
+     - ``spare_live_5``, ``live_0``, ``lane0_0``, ``live_4``, ``lane1_0``,
+       ``bank6_1`` (``flop0`` each)
+     - 136.8 to 483.1 um
+
+Each cluster has one flop, so the nine flops spread over nine clusters up to
+483 um from the registers they continue. The chains grew to 483 to 486
+registers (0.6%), and the stage changed 95 nets.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Trial m1
+   * - ``make gds-compare``
+     - PASS. 0 base layers differ, 0 instances moved, added or removed, 0
+       cell definitions differ. Metal1 to Metal5 and Via1 to Via4 differ
+       (XOR: Metal2 1,897.6 um2, Metal3 2,551.0 um2, Metal4 1,931.7 um2,
+       Metal5 2,814.7 um2, Metal1 0.7 um2)
+   * - Sign-off frozen
+     - PASS, 8 of 8: placement, base layers, ports, pins, pin order,
+       outline, TopMetal1 and TopMetal2 unchanged
+   * - Sign-off equiv
+     - FAIL, 33 registers (``tag_valid``, ``tag_word``). Sign-off structure
+       found the cause, a combinational loop through ``live/_1628_``: the
+       new logic read a net behind the rectification point
+   * - Sign-off antenna
+     - FAIL, 6 nets: ``live/_0378_`` (ratio 509.7), ``live/_0382_``
+       (207.5), ``bank6/net36808`` (254.4) and three clock nets
+   * - Sign-off routing
+     - FAIL, 32 nets open (the five that the check names are clock nets)
+       and 66 minimum-area faults, all on clock and scan clock trunks with
+       the double-width rule that the change did not touch
+   * - Setup, slow corner
+     - -0.462 ns, 15 endpoints, ``bank1/tag_recurring[1]`` to
+       ``live/tag_word[55]`` through the new lane 1 logic
+   * - Hold, shift, fast corner
+     - -0.006 ns, ``sweep/unload/g_held[1].data[46]`` to
+       ``sweep/ctrl/vec_class[177]/SCD``
+   * - Capacitance
+     - the three pins of run r23
+
+The worst path shows the cost of distance. The lane 1 term ``live/_1625_``
+(and2_2) now also drives a spare O21AI in cluster ``bank6_1``, 368.8 fF and
+1.383 ns, and that spare (o21ai_1) drives 62.3 fF back to the live path in
+1.093 ns::
+
+     4  368.8065    1.1729    1.3830    6.0422 ^ live/_1625_/X (sg13g2_and2_2)
+     1   62.2730    0.7575    1.0929    7.1351 v spare_bank6_1_o21ai0/Y (sg13g2_o21ai_1)
+     1   39.4558    0.6709    0.7561    7.8913 ^ live/_1627_/Y (sg13g2_nor4_2)
+                                       -0.4619   slack (VIOLATED)
+
+.. image:: m1_change.png
+   :alt: Changed nets of trial m1 highlighted over the cells
+
+Causes
+------
+
+- The loop: a net equal to the new logic's input in release 1.2 can lie
+  behind the rectification point, where the change alters it. The planner
+  now keeps out every net behind a point and simulates the changed netlist
+  again before it writes the edits. On trial m1's dumps it then reports a
+  match at all 20,199 endpoints with 19 spare gates, and a copy without the
+  fix fails with a loop among 52 cells. Sign-off was not run again.
+- Antennas: release 1.2 holds 1,049 antenna diodes that its flow placed,
+  and the spare clusters have none. A long new wire to a distant spare
+  reaches a gate on a lower layer before its driver joins it, and a diode
+  would change the base layers.
+- Unchanged nets: detailed routing in a session that reads routed wires
+  lays some of them again. 466 unchanged nets got other wires, 369 of them
+  clock nets with the double-width rule that only lost their taper marks,
+  and 97 laid again. The minimum-area faults, the named opens and the three
+  clock antenna nets are on such nets.
+- Timing: spare gates and flops up to 483 um from the logic they join, with
+  1x drives.
+
+Attempts on the routing, each on trial m1's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Attempt
+     - Result
+   * - Changed nets routed freely up to Metal5
+     - 0 routing faults, 8 antenna nets
+   * - Global and detailed routing held to Metal2 and Metal3
+     - detailed routing stalled at about 620 faults (shorts with the supply
+       via stacks)
+   * - ``repair_antennas -jumper_only`` after detailed routing
+     - no jumper inserted (the routing source is detailed routing), and the
+       next detailed routing stopped with DRT-1231
+   * - Incremental global routing around the edits
+     - a net that had only lost a pin got no guides (stopped by the stage)
+   * - Upper layers at 0.9 adjustment for the changed nets
+     - 0 routing faults, 6 antenna nets (kept in the flow)
+   * - The six antenna nets routed again on Metal2 and Metal3 guides
+     - about 500 faults after 12 passes, stopped
+
+What the next base-layer build needs: an antenna diode in every spare
+cluster (``sg13g2_antennanp``), two or three spare flops in the clusters of
+the live path, dispatch and control, and a routing step that holds unchanged
+nets (they count as obstructions, not as nets to lay again). No cell was
+moved.
