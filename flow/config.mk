@@ -134,6 +134,8 @@ export ECO_ROUTE_ADJUST_TCL = $(PRE_GLOBAL_ROUTE_TCL)
 
 # Metal-only change of release 1.3
 export METAL_CHANGE_UPPER_ADJUSTMENT = 0.9
+export METAL_CHANGE_ROUTE_ITERATIONS = 8
+export METAL_CHANGE_ROUTE_ATTEMPTS = 2
 
 # Stamps
 # ORFS rebuilds a stage when its netlist, constraints or views change, but not

@@ -202,29 +202,93 @@ foreach net $changed_nets {
   }
 }
 
-# Route in detail along the guides
-# The router checks every net's guides against the layer range, so the
-# flow's range is set again. It also lays again some unchanged nets near the
-# new wires, which the frozen check counts.
+# Route in detail, holding the unchanged nets
+# The router lays again any net that has guides, and on run r23's database
+# it laid 97 unchanged nets again and left clock trunks with the
+# double-width rule open. A net without guides keeps its wires, so the
+# unchanged nets lose their guides. Changed nets still in a violation after
+# a pass lose their wires, get new guides and are routed again. The flow's
+# layer range is set again first, since the router checks every guide
+# against it.
 source $::env(FASTROUTE_TCL)
-set drc_report $::env(REPORTS_DIR)/6_0_metal_change_drc.rpt
-file delete $drc_report
-log_cmd detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set held 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [lsearch -exact $changed_nets $net] >= 0 } {
+    continue
+  }
+  $net clearGuides
+  incr held
+}
+puts "Metal change: wires of $held unchanged nets held"
+set changed_names [lmap net $changed_nets { $net getName }]
+for { set attempt 1 } { 1 } { incr attempt } {
+  set drc_report $::env(REPORTS_DIR)/6_0_metal_change_drc_$attempt.rpt
+  file delete $drc_report
+  log_cmd detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
+    -droute_end_iter $::env(METAL_CHANGE_ROUTE_ITERATIONS) -verbose 1
+  if { ![file exists $drc_report] } {
+    utl::error FLW 967 "Detailed routing wrote no report at $drc_report."
+  }
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  # Count violations by the nets in them. One between held wires alone is
+  # not the change's, and the router does not see double-width rule
+  # spacing on held clock wires as the sign-off rule does (128 of them on
+  # run r23's database), so only changed nets are routed again.
+  set names {}
+  set violations 0
+  set held_only 0
+  foreach item [lrange [split [string map [list "violation type:" "\x01"] $text] "\x01"] 1 end] {
+    set sources [regexp -all -inline {net:\S+} $item]
+    set changed_sources {}
+    foreach source $sources {
+      set name [string range $source 4 end]
+      if { $name in $changed_names } {
+        lappend changed_sources $name
+      }
+    }
+    if { [llength $changed_sources] == 0 } {
+      incr held_only
+      continue
+    }
+    incr violations
+    lappend names {*}$changed_sources
+  }
+  set names [lsort -unique $names]
+  puts "Metal change: pass $attempt left $violations routing violations on [llength $names] changed nets,\
+    and $held_only between held wires alone"
+  if { $violations == 0 || $attempt >= $::env(METAL_CHANGE_ROUTE_ATTEMPTS) } {
+    break
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+  }
+  foreach layer {Metal2 Metal3} {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
+  foreach layer {Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer $::env(METAL_CHANGE_UPPER_ADJUSTMENT)
+  }
+  global_route -congestion_iterations 50 -allow_congestion
+  source $::env(FASTROUTE_TCL)
+}
 global_connect
 
-# Judge the routing, since a stale or missing report must not pass
-if { ![file exists $drc_report] } {
-  utl::error FLW 967 "Detailed routing wrote no report at $drc_report."
-}
-set stream [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $stream]]
-close $stream
+# Judge the routing
 set routed [design_is_routed -verbose]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_0_metal_change_antennas.log]
 puts "Metal change: $violations routing violations, routed [expr { $routed ? "yes" : "no" }], $antennas antenna nets"
 if { !$routed } {
   utl::error FLW 966 "The metal change left unrouted nets."
+}
+if { $violations > 0 || $antennas > 0 } {
+  utl::warn FLW 965 "The metal change left $violations routing violations and $antennas antenna nets."
 }
 
 # Write the fill stage of this variant
