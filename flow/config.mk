@@ -115,7 +115,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # route stage clears HOLD_SLACK_MARGIN, the placement padding and the routing
 # hooks, so they are passed under names of their own.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_ROUNDS = 2
+export ECO_ROUNDS = 3
+export ECO_CAP_MARGIN = 25
 export ECO_HOLD_SLACK_MARGIN = 0.1
 export ECO_CELL_PAD_IN_SITES = 1
 export ECO_ROUTE_LAYERS_TCL = $(FASTROUTE_TCL)

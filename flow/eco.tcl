@@ -241,7 +241,7 @@ proc eco_clock_balance { } {
 }
 
 set block [ord::get_db_block]
-foreach name {ECO_ROUNDS ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
+foreach name {ECO_ROUNDS ECO_CAP_MARGIN ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
     MAX_REPAIR_ANTENNAS_ITER_DRT OPENROAD_EXE NUM_CORES} {
   if { ![env_var_exists_and_non_empty $name] } {
     utl::error FLW 981 "$name is not set. The route stage clears HOLD_SLACK_MARGIN, the placement\
@@ -501,7 +501,10 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # stopped repair with GRT-0703 and GRT-0228.
   source $::env(ECO_ROUTE_LAYERS_TCL)
   est::set_parasitics_src placement
-  log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+  # Leave more capacitance margin than slew margin. With 10%, the second
+  # round aimed fanout40927/X at 270 fF and its route came out at 317 fF, one
+  # of two drivers over the limit in run r24.
+  log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   eco_repair_constant_nets
   # Leave hold from scan_enable to scripts/check_scan_enable.tcl, which times
   # the pin with the real stagger step. With the flow's early bound on the
@@ -522,7 +525,7 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
       dict set placed_again [$inst getName] [[$inst getMaster] getName]
     }
   }
-  log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+  log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   set free [eco_legalize $block $placed_again]
   eco_estimate_nets $free $clock_nets
   global_connect
