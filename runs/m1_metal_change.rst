@@ -147,3 +147,62 @@ cluster (``sg13g2_antennanp``), two or three spare flops in the clusters of
 the live path, dispatch and control, and a routing step that holds unchanged
 nets (they count as obstructions, not as nets to lay again). No cell was
 moved.
+
+Trial m2: unchanged nets held, on run r24's database
+----------------------------------------------------
+
+Trial m2 runs the stage of commit de8debf on run r24's final database at
+four threads. The planner keeps out nets behind the points, and the stage
+takes the guides of every unchanged net, so that the router leaves their
+wires alone, and routes only the 106 changed nets, twice, the second time
+only the changed nets still in a violation. Planner: 2 points
+(``live/present[0]`` and ``live/_0383_``), 19 spare gates and 9 spare
+flops, the changed netlist matching the new one at every endpoint on its
+vectors. Chains 483 to 486.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Trial m2
+   * - ``make gds-compare``
+     - PASS. 0 base layers, 0 instances moved, added or removed. XOR:
+       Metal2 2,046.0 um2, Metal3 2,660.8 um2, Metal4 914.1 um2, Metal5
+       484.8 um2, Metal1 0.4 um2
+   * - Unchanged nets (DEF of both databases compared net by net)
+     - 0 laid again. 407 clock nets with the double-width rule lost only
+       their taper marks
+   * - Sign-off frozen, equiv, structure
+     - PASS, PASS (6 of 6 against the release 1.3 synthesis), PASS
+   * - Sign-off antenna
+     - FAIL, 3 changed nets: ``live/carry_info[61]`` (ratio 531.7),
+       ``live/_0378_`` (331.4), ``live/_0382_`` (246.4)
+   * - Sign-off routing
+     - FAIL, 11 Metal2 shorts at five spare pins and the pin of a
+       neighbour, the same five places in both passes
+   * - Setup, slow corner
+     - -1.687 ns, 33 endpoints, ``bank1/tag_repeat[0]`` to
+       ``live/tag_word[27]``
+   * - Capacitance
+     - the two pins of run r24
+
+The worst path passes four spare gates in four clusters, each a 1x cell
+driving 80 to 170 fF of wire::
+
+     1  172.1073    0.8959    0.9254    6.2647 v spare_sweep_ctrl_31_inv0/Y (sg13g2_inv_1)
+     1   82.6560    1.1118    1.2790    7.5437 ^ spare_live_5_a21oi0/Y (sg13g2_a21oi_1)
+     1  101.7504    1.0603    1.3182    8.8618 v spare_bank6_0_nand20/Y (sg13g2_nand2_1)
+     2   31.8600    0.6069    0.8214    9.6833 ^ spare_live_0_a21oi0/Y (sg13g2_a21oi_1)
+                                       -1.6867   slack (VIOLATED)
+
+.. image:: m2_change.png
+   :alt: Changed nets of trial m2 highlighted over the cells
+
+Holding the unchanged nets removed the collateral opens, minimum-area faults
+and clock antenna nets of trial m1. What is left is the spare plan: gates of
+one cone are taken one cluster at a time by kind, so a cone spreads over
+clusters, and the three antenna nets and the setup miss come from those
+long wires. The next planner step is to place a whole cone in one cluster,
+or to split it by cluster, and to keep spare pins that a held wire covers
+out of the choice.
