@@ -24,15 +24,28 @@ built it. Release 1.0 (commit e36a41f, run r21) was not signed off: its
 clock tree missed 3.0 ns and 0.6 ns.
 
 Release 1.2, the same RTL laid out again with spare cells in the base
-layers, is **not signed off yet**. Its closing run, run r23 (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit 67fc38b beside the
-locked limits), gave SIGNOFF FAIL: 28 items passed and electrical failed on
-three drivers over their capacitance limit, because the repair rounds
-stopped after a first round that met timing. The shift simulation failed on
-the SDF annotation of the spare cells' open outputs. Both are fixed in
-commits 0b65590 and 22278d9, which have not had a closing run
-(runs/r23_spare_cells.rst). `make signoff` on the current commit builds the
-release 1.2 layout; release 1.1 is rebuilt from commit 523ca18.
+layers, is **not signed off yet**. Its closing runs r23 (commit 67fc38b) and
+r24 (commit 8f1e877), each `make signoff SIGNOFF_ARGS=--record` from a clean
+clone beside the locked limits in one make call, gave SIGNOFF FAIL with 28
+items passed and electrical failed: three drivers over their capacitance
+limit in run r23, two in run r24 (`fanout40927/X` 317.3 fF and a collar
+flop's Q 304.1 fF, against 300 fF), because repair aimed only 10% under the
+limit on estimates. Every check of the project's own passed in run r24.
+Commit bf48576 (branch `release-1.2`) gives repair 25% of capacitance margin
+and a third round, and run r25 is its closing run (runs/r24_release_1_2.rst).
+Release 1.2 builds from the base variant of the flow (`make finish`), whose
+four changed units are kept in `rtl/release_1_2`.
+
+Release 1.3 adds bit `[2]` of `live_ctrl` (`suppress_new`) by a metal-only
+change on release 1.2's layout (`make change`, plan, Metal-only change). The
+specification, review, RTL, model, cases and bench are done, and the RTL is
+frozen again with it. The change **does not close on metal alone yet**. On
+run r24's database (trial m2) the frozen check, equivalence with the new
+RTL and the GDS comparison by layer pass, and no unchanged net is laid
+again, but three changed nets break the antenna rule, the router leaves 11
+shorts at five spare pins, and setup misses by 1.687 ns through spare gates
+in four clusters (runs/m1_metal_change.rst). `make signoff` on this commit
+builds release 1.2's layout, then the change, and signs off the change.
 
 ## Targets and results
 
@@ -72,21 +85,33 @@ marked as estimates rest on placement or global-routing parasitics.
 | Shift simulation with delays | pass at both corners | pass | `make shift-sim` |
 | Four-state reset, RTL, synthesized and final netlist | no unknown control output, no unknown data word with its valid high | pass, final netlist of run r22 included (`rec_data` and `bulk_out_data` take no sample) | `make xcheck`, `make xcheck-netlist`, `make xcheck-final` |
 
-### Release 1.2 candidate, run r23
+### Release 1.2 candidate, run r24
 
-| Target | Limit | Run r23 | Source |
+| Target | Limit | Run r24 (r23) | Source |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | FAIL: electrical, 3 capacitance pins over at the slow corner (28 items passed) | signoff |
-| Setup, every mode and corner | 0 | +0.134 ns | signoff slack |
-| Hold, every mode and corner | 0 | +0.066 ns | signoff slack |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.679 ns, 0.566 ns | `make check-clock-tree` |
-| Stagger | at least 2 ns | 2.443 ns fast (group 0 to 1) | `make stagger-routed` |
+| Sign-off | SIGNOFF PASS | FAIL: electrical, 2 capacitance pins over at the slow corner, 28 items passed (r23: 3 pins) | signoff |
+| Setup, every mode and corner | 0 | +0.248 ns (+0.134 ns) | signoff slack |
+| Hold, every mode and corner | 0 | +0.081 ns (+0.066 ns) | signoff slack |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.675 ns, 0.580 ns (2.679, 0.566) | `make check-clock-tree` |
+| Stagger | at least 2 ns | 2.443 ns fast, group 0 to 1 | `make stagger-routed` |
 | Chains | within 2% | 483 to 484 (0.21%) | `make check-chains` |
-| Hold buffers | under 10% | 1.86% | `make check-hold-area` |
-| Static drop, records-only sweep | 2% | 15.01 mV (1.39%, VDD) | `make check-ir` |
-| Shift simulation | pass at both corners | FAIL on 1,131 SDF annotation errors of open spare outputs; the fixed script (commit 0b65590) passes at both corners on run r23's database | `make shift-sim` |
+| Hold buffers | under 10% | 1.91% (1.86%) | `make check-hold-area` |
+| Static drop, records-only sweep | 2% | 15.00 mV (1.39%, VDD) | `make check-ir` |
+| Shift simulation | pass at both corners | pass (r23: FAIL on the SDF of open spare outputs) | `make shift-sim` |
 | Four-state reset, final netlist | pass | pass (`rec_data` and `bulk_out_data` take no sample) | `make xcheck-final` |
-| Spare cells | 1% to 2% of cell area, a cluster near every register | 87 clusters, 1,479 cells, 1.71%, farthest register 200.5 um | `make spare-report` |
+| Spare cells | 1% to 2% of cell area, a cluster near every register | 87 clusters, 1,479 cells, 1.71%, farthest register 200.5 um (r23) | `make spare-report` |
+
+### Release 1.3 metal-only change, trial m2 on run r24's database
+
+| Target | Limit | Trial m2 | Source |
+| --- | --- | --- | --- |
+| Base layers unchanged | frozen placement, base layers, ports, pins, outline | pass, 8 of 8 | signoff frozen |
+| GDS by layer | only metal and via layers differ | pass: Metal1 to Metal5 and Via1 to Via4 | `make gds-compare` |
+| Equivalence with the new RTL | proved | pass, 6 of 6 | signoff equiv |
+| Antenna | clean | 3 changed nets over | signoff antenna |
+| Routing | clean | 11 shorts at five spare pins | signoff routing |
+| Setup | 0 | -1.687 ns, 33 endpoints | signoff slack |
+| Spares used | | 9 flops, 19 gates; chains 483 to 486 | `make spare-report`, planner report |
 
 ## Status
 
@@ -123,18 +148,27 @@ Closed:
   it, and the integration guide (`doc/integration.rst`).
 - The settings stamps of `flow/config.mk` no longer race between make calls.
 
-Open, with nothing in `signoff/pending` (release 1.1 is signed off; the
-items of release 1.2 below are open):
+Open (release 1.1 is signed off; `signoff/pending` lists the bench finding
+below, and the items of releases 1.2 and 1.3 below are open):
 
-- Release 1.2 (spare cells): its closing run r23 failed sign-off's
-  electrical check and the shift simulation, both fixed afterwards without a
-  new closing run. `make views` and `signoff run --release` have not been
+- Release 1.2 (spare cells): closing runs r23 and r24 failed sign-off's
+  electrical check on capacitance pins; run r25 on commit bf48576 is its
+  next closing run. `make views` and `signoff run --release` have not been
   run on a release 1.2 build.
+- Release 1.3 (`suppress_new`, metal only): antenna, spare-pin shorts and
+  setup through scattered spares keep it from closing on metal alone (trial
+  m2). The spare clusters hold no antenna diode, while release 1.2 relies
+  on 1,049, and one flop each. No closing run has been made.
+- Bench finding (`make bench-findings`, in `signoff/pending`): after a bank
+  conflict leaves lane 1 one fail behind, a same-edge pair on one word on
+  the next edge leaves in two tag words, where the interface gives one. The
+  dispatch logic is release 1.2's. Not fixed.
 - ECO legalization still moves repair buffers that land on a memory up to
-  190 um and buffers in full rows up to 78 um (run r23); the channel
-  blockages, the cause of run r22's 300 um moves, are removed before
-  legalizing.
-- Setup margin +0.134 ns (run r23), short of run r21's +0.228 ns.
+  190 um in the first round and buffers in full rows up to 78 um (runs r23
+  and r24); the channel blockages, the cause of run r22's 300 um moves, are
+  removed before legalizing.
+- Repair legalization moved a buffer that repair put on a memory 274.5 um in
+  run r24's second round.
 
 - One surviving mutant (bulk_tx `bist_mode`) cannot be seen at a port under
   legal stimulus (plan, Verification) and has no test; the mutants check
@@ -177,6 +211,18 @@ through `.ci/run`.
 and counts them by kind, on the placed database by default (`SPARE_ODB=`
 names another). `make xcheck-final` runs the four-state reset check on the
 final netlist.
+
+`make change` builds release 1.2's layout (the base variant, from
+`rtl/release_1_2` and the unchanged units), synthesizes the current RTL in
+the `release_1_3` variant and makes the metal-only change on release 1.2's
+final database, then its final report and GDS. `make gds-compare
+GDS_REF=... GDS_NEW=...` compares two GDS files layer by layer and fails on
+any difference outside the metal and via layers or any moved, added or
+removed instance; `make gds-compare-selftest GDS_REF=...` shows it failing
+on a moved cell. `make change-image` draws the changed nets.
+`make suppress-mutants` runs the 52 mutants of the `suppress_new` logic
+through every bench run, and `make bench-findings` runs the two cases of the
+open bench finding (it fails while the finding is open).
 
 `make clock-segments` breaks the functional clock tree into its segments at
 the slow corner, with the delay of each and the wire and layers of its nets,
