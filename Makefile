@@ -22,7 +22,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
   xcheck xcheck-netlist xcheck-selftest xcheck-final xcheck-final-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
   layout-image model cases suppress-mutants suppress-mutants-selftest bench-findings test signoff views views-selftest \
-  gds-compare gds-compare-selftest change-image
+  gds-compare gds-compare-selftest change-image spare-report-selftest
 
 # Flow stages
 synth:
@@ -101,6 +101,17 @@ check-chains: gpl
 SPARE_ODB ?= $(PLACED)
 spare-report: gpl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report SPARE_ODB=$(SPARE_ODB)
+
+# Show the spare report failing on a spare in use with an open input
+spare-report-selftest: $(ROUTED_STAGE)
+	@mkdir -p $(SELFTEST)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_used_undriven.tcl RUN_LOG_NAME_STEM=selftest_spare_build \
+	  SELFTEST_IN=$(ROUTED) SELFTEST_OUT=$(SELFTEST)/spare_undriven.odb
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=selftest_spare_check \
+	  SPARE_ODB=$(SELFTEST)/spare_undriven.odb > $(SELFTEST)/spare.log 2>&1
+	grep -q 'is used but not driven' $(SELFTEST)/spare.log
+	@grep -h '^FAIL  spares\|used but not driven' $(SELFTEST)/spare.log
+	@echo "spare-report-selftest: the report failed on the spare in use with an open input, as it must"
 
 # Show the chain check failing with one lockup removed and one misclocked,
 # and with a register bypassed and a spare flop clocked but left unchained
@@ -585,7 +596,7 @@ signoff: change
 	  "check-hold-area" xcheck xcheck-netlist xcheck-final "check-ir IR_ODB=$(ROUTED) IR_SPEF=$(ROUTED_SPEF)" gatesim-final \
 	  shift-sim "gds-compare GDS_REF=$(RESULTS)/6_final.gds GDS_NEW=$(CHANGE_RESULTS)/6_final.gds" \
 	  "gds-compare-selftest GDS_REF=$(RESULTS)/6_final.gds" \
-	  "spare-report SPARE_ODB=$(ROUTED)"; do \
+	  "spare-report SPARE_ODB=$(ROUTED)" spare-report-selftest; do \
 	  if $(MAKE) --no-print-directory $$check ROUTED_STAGE=; then echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check"; status=1; fi; \
 	done; \

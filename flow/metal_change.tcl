@@ -134,6 +134,7 @@ source $edits
 set freed 0
 foreach net [$block getNets] {
   if { [string match spare_*_tielo*_net [$net getName]] && [llength [$net getITerms]] == 1 } {
+    [[lindex [$net getITerms] 0] getInst] setDoNotTouch 0
     $net setDoNotTouch 0
     odb::dbNet_destroy $net
     incr freed

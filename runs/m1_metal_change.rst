@@ -206,3 +206,46 @@ clusters, and the three antenna nets and the setup miss come from those
 long wires. The next planner step is to place a whole cone in one cluster,
 or to split it by cluster, and to keep spare pins that a held wire covers
 out of the choice.
+
+Trial m3: each cone kept in few clusters
+----------------------------------------
+
+Trial m3 repeats trial m2 on run r24's database with the planner of the
+next commit, which places each connected group of new gates in the nearest
+clusters that hold its kinds, with an inverter standing in as a NAND or NOR
+with joined inputs where a cluster has none. The 19 gates went to three
+clusters (``dispatch_1``, ``bank6_1``, ``bank6_0``) in place of six. Two
+spare tie cells lost every load, and their nets were removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Trial m2
+     - Trial m3
+   * - Sign-off frozen, equiv, structure, clocks
+     - pass
+     - pass
+   * - Setup, slow corner
+     - -1.687 ns, 33 endpoints, 37.92 ns in all
+     - -1.201 ns, 55 endpoints, 31.50 ns in all
+   * - Hold
+     - met
+     - +0.079 ns
+   * - Antenna nets
+     - 3
+     - 5
+   * - Routing faults of the change
+     - 11 shorts at five spare pins
+     - 14 shorts, at spare pins and one Metal3 crossing
+   * - Unchanged nets laid again
+     - 0
+     - 0 (frozen check: 371 nets with other wires, the taper marks)
+
+The worst path of trial m3 runs from ``live/carry_drop[2]`` to
+``live/tag_word[27]``. Keeping a cone together shortened its longest wires
+but not the way to and from the clusters. The change stays open on metal
+alone: the spare clusters near the live path are 100 to 500 um from the
+logic that the new term joins, each holds one flop and one inverter, and
+none holds an antenna diode.

@@ -27,6 +27,15 @@ LEAF_REACH = 60000
 SPARE_KINDS = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_nand3_1", "sg13g2_nor3_1", "sg13g2_inv_1",
                "sg13g2_buf_2", "sg13g2_mux2_1", "sg13g2_xor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1"]
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
+# Spare gates that stand in for another kind with inputs joined
+SUBSTITUTES = {
+    "sg13g2_inv_1": [("sg13g2_nand2_1", {"A": "A", "B": "A", "Y": "Y"}),
+                     ("sg13g2_nor2_1", {"A": "A", "B": "A", "Y": "Y"}),
+                     ("sg13g2_nand3_1", {"A": "A", "B": "A", "C": "A", "Y": "Y"}),
+                     ("sg13g2_nor3_1", {"A": "A", "B": "A", "C": "A", "Y": "Y"})],
+    "sg13g2_nand2_1": [("sg13g2_nand3_1", {"A": "A", "B": "B", "C": "A", "Y": "Y"})],
+    "sg13g2_nor2_1": [("sg13g2_nor3_1", {"A": "A", "B": "B", "C": "A", "Y": "Y"})],
+}
 HELD_LOW = ["test_mode", "scan_enable"]
 SHIFT_PINS = {"SCD"}
 # Scan outputs are tied low in the RTL and driven by the chains in the layout
@@ -836,17 +845,55 @@ def place_change(base, new, points, roots, inputs, mapped, register_inputs, adde
                 elif net in outputs and outputs[net] in cell_of:
                     places.append(cell_of[outputs[net]])
             cell_of[index] = centroid(places)
-    spare_of = {}
+    # Keep each connected group of new gates in as few clusters as it can
+    # take. Taken one gate at a time by kind, a cone spread over four
+    # clusters and missed setup by 1.687 ns on run r24's database (trial m2).
+    group_of = list(range(len(mapped)))
+
+    def root(index):
+        while group_of[index] != index:
+            group_of[index] = group_of[group_of[index]]
+            index = group_of[index]
+        return index
+
     for index, cell in enumerate(mapped):
-        if cell["type"] == "alias":
-            continue
-        target = cell_of[index]
-        if not free[cell["type"]]:
-            fail(f"no spare {cell['type']} left")
-        choice = min(free[cell["type"]], key=lambda name: distance(location(name), target))
-        free[cell["type"]].remove(choice)
-        spare_of[index] = choice
-        plan["cells"].append({"type": cell["type"], "spare": choice, "distance": distance(location(choice), target)})
+        for pin, (kind, net) in cell["pins"].items():
+            if kind == "net" and pin not in ("X", "Y") and net in outputs:
+                group_of[root(index)] = root(outputs[net])
+    groups = defaultdict(list)
+    for index, cell in enumerate(mapped):
+        if cell["type"] != "alias":
+            groups[root(index)].append(index)
+    clusters = defaultdict(list)
+    for kind, names in free.items():
+        for name in names:
+            clusters[name.rsplit("_", 1)[0]].append(name)
+    cluster_place = {key: centroid([location(name) for name in names]) for key, names in clusters.items()}
+    spare_of = {}
+    for members in sorted(groups.values(), key=len, reverse=True):
+        anchor = centroid([cell_of[index] for index in members])
+        order = sorted(cluster_place, key=lambda key: distance(cluster_place[key], anchor))
+        for index in members:
+            cell = mapped[index]
+            choice = None
+            for key in order:
+                for kind, pins in [(cell["type"], None)] + SUBSTITUTES.get(cell["type"], []):
+                    names = [name for name in clusters[key] if base.insts[name]["master"] == kind]
+                    if names:
+                        choice = (names[0], kind, pins)
+                        break
+                if choice:
+                    break
+            if choice is None:
+                fail(f"no spare {cell['type']} or substitute left")
+            name, kind, pins = choice
+            clusters[name.rsplit("_", 1)[0]].remove(name)
+            free[kind].remove(name)
+            if pins:
+                cell["pins"] = {new_pin: cell["pins"][old_pin] for new_pin, old_pin in pins.items()}
+                cell["type"] = kind
+            spare_of[index] = name
+            plan["cells"].append({"type": kind, "spare": name, "distance": distance(location(name), cell_of[index])})
 
     # Pick the release 1.2 net for each input, near the cell that reads it
     load_count = {net: len(loads) for net, loads in base.loads.items()}
