@@ -30,7 +30,18 @@ estimates the second round repaired all three of run r23's drivers
 Repair aims 10% under the limit on Steiner estimates (270 fF for
 ``fanout40927/X``), and the routed net came out 17% over that. Commit
 bf48576 gives repair 25% of capacitance margin and allows a third round;
-run r25 is its closing run.
+run r25 is its closing run. Run r25's first round then repaired exactly as
+run r24's (the same counts before and after), so the margin was not the
+cause.
+
+The net of ``fanout40927/X`` (a buf_1) has two loads: ``fanout41831/A``,
+11 um away, and the antenna diode ``ANTENNA_985``, 584 um away. The diode
+was placed beside a gate of the net before repair split it with buffers,
+and it stayed behind. Run r24's final database holds 16 diodes more than
+100 um from every other pin of their net, up to 1,053 um, and 29 beyond
+50 um. Commit d08d1f4 removes such diodes (beyond 50 um) before each
+round's repair, and the round's antenna repair places new ones where the
+routes need them. No closing run has been made with it yet.
 
 Figures
 -------
