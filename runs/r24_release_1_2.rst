@@ -31,8 +31,8 @@ Repair aims 10% under the limit on Steiner estimates (270 fF for
 ``fanout40927/X``), and the routed net came out 17% over that. Commit
 bf48576 gives repair 25% of capacitance margin and allows a third round;
 run r25 is its closing run. Run r25's first round then repaired exactly as
-run r24's (the same counts before and after), so the margin was not the
-cause.
+run r24's (the same counts before and after): the wider margin changed
+nothing in that round.
 
 The net of ``fanout40927/X`` (a buf_1) has two loads: ``fanout41831/A``,
 11 um away, and the antenna diode ``ANTENNA_985``, 584 um away. The diode
