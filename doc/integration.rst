@@ -388,7 +388,25 @@ are dont_touch. ``make spare-report`` lists every cluster with its place
 and cells and counts them by kind. Release 1.1, the signed-off layout
 of run r22, has no spare cells. Run r23, the first layout with them, holds
 87 clusters (1,479 cells, 1.71% of the standard-cell area, the farthest
-register 200.5 um from a cluster) and is not signed off (README).
+register 200.5 um from a cluster). Runs r23 and r24 of that layout (release
+1.2) are not signed off, each on drivers over their capacitance limit
+(README).
+
+Release 1.3 (metal only)
+------------------------
+
+Release 1.3 adds bit ``[2]`` of ``live_ctrl`` (``suppress_new``, interface,
+Registers and Live stream) on release 1.2's layout. For the chip nothing
+else changes: ports, pins, pin order, outline, placement and every base
+layer stay as release 1.2 has them, and the change rewires spare cells on
+the routing layers. In trial m2 on run r24's database the masks that
+differ are Metal1 to Metal5 and Via1 to Via4, and TopMetal1 and TopMetal2
+are unchanged. The new bit takes nine spare flops (chains of 483 to 486
+registers) and 19 spare gates. Release 1.3 is **not signed off**: on metal
+alone it still breaks the antenna rule on three nets, shorts at spare pins
+and misses setup by 1.201 ns at the slow corner (trial m3, runs). Until it
+closes, the block you integrate is release 1.1, and a write of bit ``[2]`` has
+no effect.
 
 Hand-off views
 --------------
