@@ -403,8 +403,8 @@ the routing layers. In trial m2 on run r24's database the masks that
 differ are Metal1 to Metal5 and Via1 to Via4, and TopMetal1 and TopMetal2
 are unchanged. The new bit takes nine spare flops (chains of 483 to 486
 registers) and 19 spare gates. Release 1.3 is **not signed off**: on metal
-alone it still breaks the antenna rule on three nets, shorts at spare pins
-and misses setup by 1.201 ns at the slow corner (trial m3, runs). Until it
+alone it still breaks the antenna rule on five nets, has 14 shorts at spare
+pins and misses setup by 1.201 ns at the slow corner (trial m3, runs). Until it
 closes, the block you integrate is release 1.1, and a write of bit ``[2]`` has
 no effect.
 
