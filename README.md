@@ -29,10 +29,13 @@ r24 (commit 8f1e877), each `make signoff SIGNOFF_ARGS=--record` from a clean
 clone beside the locked limits in one make call, gave SIGNOFF FAIL with 28
 items passed and electrical failed: three drivers over their capacitance
 limit in run r23, two in run r24 (`fanout40927/X` 317.3 fF and a collar
-flop's Q 304.1 fF, against 300 fF), because repair aimed only 10% under the
-limit on estimates. Every check of the project's own passed in run r24.
-Commit bf48576 (branch `release-1.2`) gives repair 25% of capacitance margin
-and a third round, and run r25 is its closing run (runs/r24_release_1_2.rst).
+flop's Q 304.1 fF, against 300 fF). Every check of the project's own passed
+in run r24. The net of `fanout40927/X` runs 584 um to an antenna diode that
+repair had left behind when it split the net, and run r24 holds 16 such
+diodes beyond 100 um. Commit bf48576 (branch `release-1.2`) gave repair 25%
+of capacitance margin and a third round, and run r25 is its closing run;
+commit d08d1f4 removes the stray diodes before each repair round and has
+had no closing run (runs/r24_release_1_2.rst).
 Release 1.2 builds from the base variant of the flow (`make finish`), whose
 four changed units are kept in `rtl/release_1_2`.
 
@@ -44,7 +47,8 @@ run r24's database (trial m2) the frozen check, equivalence with the new
 RTL and the GDS comparison by layer pass, and no unchanged net is laid
 again, but three changed nets break the antenna rule, the router leaves 11
 shorts at five spare pins, and setup misses by 1.687 ns through spare gates
-in four clusters (runs/m1_metal_change.rst). `make signoff` on this commit
+in four clusters (runs/m1_metal_change.rst). Trial m3, with each group of
+new gates kept in the nearest clusters, missed setup by 1.201 ns. `make signoff` on this commit
 builds release 1.2's layout, then the change, and signs off the change.
 
 ## Targets and results
