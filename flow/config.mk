@@ -117,7 +117,6 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_ROUNDS = 3
 export ECO_CAP_MARGIN = 25
-export ECO_STRAY_DIODE_UM = 50
 export ECO_HOLD_SLACK_MARGIN = 0.1
 export ECO_CELL_PAD_IN_SITES = 1
 export ECO_ROUTE_LAYERS_TCL = $(FASTROUTE_TCL)

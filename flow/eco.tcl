@@ -68,49 +68,6 @@ proc eco_report { when } {
 }
 
 # Pins of every signal and clock net, with their cells' masters and places
-# Antenna diodes stay where routing repair put them while later rounds split
-# their nets with buffers, so a diode can end up hundreds of um from every
-# other pin of its net. Run r24 had 16 such diodes, up to 1,053 um away, and
-# their wires put fanout40927/X over its capacitance limit. A diode more
-# than ECO_STRAY_DIODE_UM from every other pin of its net is removed, and the
-# round's antenna repair places new ones where the new routes need them.
-proc eco_remove_stray_diodes { block } {
-  set limit [expr { $::env(ECO_STRAY_DIODE_UM) * [$block getDbUnitsPerMicron] }]
-  set removed {}
-  foreach inst [$block getInsts] {
-    if { ![string match sg13g2_antenna* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set loc [$inst getLocation]
-    set nearest -1
-    set signal 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net == "NULL" || [$net isSpecial] } {
-        continue
-      }
-      set signal 1
-      foreach other [$net getITerms] {
-        if { [$other getInst] == $inst } {
-          continue
-        }
-        set place [[$other getInst] getLocation]
-        set gap [expr { abs([lindex $place 0] - [lindex $loc 0]) + abs([lindex $place 1] - [lindex $loc 1]) }]
-        if { $nearest < 0 || $gap < $nearest } {
-          set nearest $gap
-        }
-      }
-    }
-    if { $signal && ($nearest < 0 || $nearest > $limit) } {
-      lappend removed [$inst getName]
-    }
-  }
-  foreach name $removed {
-    odb::dbInst_destroy [$block findInst $name]
-  }
-  puts "ECO: [llength $removed] antenna diodes more than $::env(ECO_STRAY_DIODE_UM) um from the rest of their net removed"
-}
-
 proc eco_net_pins { } {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -284,7 +241,7 @@ proc eco_clock_balance { } {
 }
 
 set block [ord::get_db_block]
-foreach name {ECO_ROUNDS ECO_CAP_MARGIN ECO_STRAY_DIODE_UM ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
+foreach name {ECO_ROUNDS ECO_CAP_MARGIN ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
     MAX_REPAIR_ANTENNAS_ITER_DRT OPENROAD_EXE NUM_CORES} {
   if { ![env_var_exists_and_non_empty $name] } {
     utl::error FLW 981 "$name is not set. The route stage clears HOLD_SLACK_MARGIN, the placement\
@@ -530,7 +487,6 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
 
   # Record the placement and pins before repair
   set before [eco_net_pins]
-  eco_remove_stray_diodes $block
   set placed [dict create]
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] == "PLACED" } {
