@@ -388,9 +388,9 @@ are dont_touch. ``make spare-report`` lists every cluster with its place
 and cells and counts them by kind. Release 1.1, the signed-off layout
 of run r22, has no spare cells. Run r23, the first layout with them, holds
 87 clusters (1,479 cells, 1.71% of the standard-cell area, the farthest
-register 200.5 um from a cluster). Runs r23 and r24 of that layout (release
-1.2) are not signed off, each on drivers over their capacitance limit
-(README).
+register 200.5 um from a cluster). Runs r23, r24 and r25 of that layout
+(release 1.2) are not signed off, each on drivers over their capacitance
+limit (README).
 
 Release 1.3 (metal only)
 ------------------------

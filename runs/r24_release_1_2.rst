@@ -39,9 +39,13 @@ The net of ``fanout40927/X`` (a buf_1) has two loads: ``fanout41831/A``,
 was placed beside a gate of the net before repair split it with buffers,
 and it stayed behind. Run r24's final database holds 16 diodes more than
 100 um from every other pin of their net, up to 1,053 um, and 29 beyond
-50 um. Commit d08d1f4 removes such diodes (beyond 50 um) before each
-round's repair, and the round's antenna repair places new ones where the
-routes need them. No closing run has been made with it yet.
+50 um. Commit d08d1f4 removed such diodes (beyond 50 um) before each
+round's repair, for the round's antenna repair to place new ones. A trial of
+it on run r24's route (its own work folder, six threads) then found 116
+antenna violations after the first round's detailed routing, and antenna
+repair crashed (signal 11, in ``RepairAntennas::setDiodeLoc`` on
+``dbInst::getBBox``, most likely a destroyed diode still in its index).
+Commit 64b7cc4 reverts it.
 
 Figures
 -------

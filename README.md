@@ -33,9 +33,11 @@ flop's Q 304.1 fF, against 300 fF). Every check of the project's own passed
 in run r24. The net of `fanout40927/X` runs 584 um to an antenna diode that
 repair had left behind when it split the net, and run r24 holds 16 such
 diodes beyond 100 um. Commit bf48576 (branch `release-1.2`) gave repair 25%
-of capacitance margin and a third round, and run r25 is its closing run;
-commit d08d1f4 removes the stray diodes before each repair round and has
-had no closing run (runs/r24_release_1_2.rst).
+of capacitance margin and a third round. Its closing run r25 left one
+driver over (a register's Q, 316.9 fF) and a spare tie net with partial
+parasitics, so release 1.2 is still not signed off. Removing the stray
+diodes before repair (commit d08d1f4) crashed antenna repair in a trial and
+was reverted (runs/r24_release_1_2.rst, runs/r25_release_1_2.rst).
 Release 1.2 builds from the base variant of the flow (`make finish`), whose
 four changed units are kept in `rtl/release_1_2`.
 
@@ -155,9 +157,10 @@ Closed:
 Open (release 1.1 is signed off; `signoff/pending` lists the bench finding
 below, and the items of releases 1.2 and 1.3 below are open):
 
-- Release 1.2 (spare cells): closing runs r23 and r24 failed sign-off's
-  electrical check on capacitance pins; run r25 on commit bf48576 is its
-  next closing run. `make views` and `signoff run --release` have not been
+- Release 1.2 (spare cells): closing runs r23, r24 and r25 failed
+  sign-off's electrical check on capacitance pins (3, 2 and 1), run r25 also
+  its parasitics check on one spare tie net. A buffer after a register whose
+  routed net is over its limit, placed on the extraction, is the next fix. `make views` and `signoff run --release` have not been
   run on a release 1.2 build.
 - Release 1.3 (`suppress_new`, metal only): antenna, spare-pin shorts and
   setup through scattered spares keep it from closing on metal alone (trial
