@@ -8,12 +8,15 @@ copy of the locked limits, in one make call at eight threads. It started at
 02:45 UTC on 25 December with an empty build folder, with trials of the
 metal-only change and CI beside it on the machine.
 
-The run did **not** sign off release 1.2. Sign-off failed on electrical
-(one driver over its capacitance limit) and on parasitics (one spare tie net
-with partial parasitics); every other check that had reported when this
-record was written passed, as did every check of the project's own that had
-run (floorplan, chains, hold buffers 1.96%, four-state reset on the RTL and
-both netlists, drop 15.00 mV or 1.39%, BIST on the final netlist, shift
+The run did **not** sign off release 1.2. Sign-off gave SIGNOFF FAIL with
+26 items passed and three failed: electrical (one driver over its
+capacitance limit), parasitics (one spare tie net with partial parasitics)
+and slack (setup -0.152 ns at the slow corner in func and bist, one
+endpoint: the clock gating check from ``sweep/ctrl/out_valid`` to
+``sweep/ctrl/u_offset_gate/u_cell_group3_part1/GATE``). Hold was +0.059 ns.
+Every check of the project's own that had run when this record was written
+passed (floorplan, chains, hold buffers 1.96%, four-state reset on the RTL
+and both netlists, drop 15.00 mV or 1.39%, BIST on the final netlist, shift
 simulation at both corners).
 
 What the margin did
@@ -42,7 +45,10 @@ was not found in this session.
 Next
 ----
 
-A register driving an over-limit net needs a buffer after it, placed on the
+The third round's repairs cost the gating check of run r24's margin (+0.248
+ns on a sweep path then), which a third round should time on its own
+extraction before it stops. A register driving an over-limit net needs a
+buffer after it, placed on the
 routed extraction rather than the estimates, and the spare tie net needs a
 look at what the third round did to its wires. Neither has had a run. The
 removal of far antenna diodes (commit d08d1f4) crashed antenna repair in a

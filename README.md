@@ -34,8 +34,9 @@ in run r24. The net of `fanout40927/X` runs 584 um to an antenna diode that
 repair had left behind when it split the net, and run r24 holds 16 such
 diodes beyond 100 um. Commit bf48576 (branch `release-1.2`) gave repair 25%
 of capacitance margin and a third round. Its closing run r25 left one
-driver over (a register's Q, 316.9 fF) and a spare tie net with partial
-parasitics, so release 1.2 is still not signed off. Removing the stray
+driver over (a register's Q, 316.9 fF), a spare tie net with partial
+parasitics and a clock gating check 0.152 ns short after its third round, so
+release 1.2 is still not signed off. Removing the stray
 diodes before repair (commit d08d1f4) crashed antenna repair in a trial and
 was reverted (runs/r24_release_1_2.rst, runs/r25_release_1_2.rst).
 Release 1.2 builds from the base variant of the flow (`make finish`), whose
@@ -159,7 +160,7 @@ below, and the items of releases 1.2 and 1.3 below are open):
 
 - Release 1.2 (spare cells): closing runs r23, r24 and r25 failed
   sign-off's electrical check on capacitance pins (3, 2 and 1), run r25 also
-  its parasitics check on one spare tie net. A buffer after a register whose
+  its parasitics check on one spare tie net and setup by 0.152 ns. A buffer after a register whose
   routed net is over its limit, placed on the extraction, is the next fix. `make views` and `signoff run --release` have not been
   run on a release 1.2 build.
 - Release 1.3 (`suppress_new`, metal only): antenna, spare-pin shorts and
