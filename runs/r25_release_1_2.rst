@@ -45,9 +45,9 @@ was not found in this session.
 Next
 ----
 
-The third round's repairs cost the gating check of run r24's margin (+0.248
-ns on a sweep path then), which a third round should time on its own
-extraction before it stops. A register driving an over-limit net needs a
+The flow's timing after the third round read setup met on its own
+extraction, while sign-off reads the gating check 0.152 ns short; run r24,
+after two rounds, had +0.248 ns. A register driving an over-limit net needs a
 buffer after it, placed on the
 routed extraction rather than the estimates, and the spare tie net needs a
 look at what the third round did to its wires. Neither has had a run. The
