@@ -45,9 +45,10 @@ was not found in this session.
 Next
 ----
 
-The flow's timing after the third round read setup met on its own
-extraction, while sign-off reads the gating check 0.152 ns short; run r24,
-after two rounds, had +0.248 ns. A register driving an over-limit net needs a
+The flow's own timing after the third round already read setup at -0.152
+ns (394 endpoints, -17.9 ns in all, on its extraction), and the loop ended
+there at its limit of three rounds; run r24, after two rounds, had +0.248
+ns. A register driving an over-limit net needs a
 buffer after it, placed on the
 routed extraction rather than the estimates, and the spare tie net needs a
 look at what the third round did to its wires. Neither has had a run. The
