@@ -16,7 +16,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
   check-chains-selftest spare-report check-clock-tree check-clock-tree-selftest clock-segments clock-segments-selftest \
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
   xcheck xcheck-netlist xcheck-selftest xcheck-final xcheck-final-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
-  layout-image model cases test signoff views views-selftest
+  layout-image model cases test signoff views views-selftest spef-open-selftest
 
 # Flow stages
 synth:
@@ -52,6 +52,7 @@ check-floorplan: gpl
 # Show the check failing on a copy of the database with one memory and one
 # pin out of place. It passes only when the check fails and names both.
 SELFTEST = $(FLOW_WORK)/selftest
+SELFTEST_LOCAL = build/selftest
 check-floorplan-selftest: gpl
 	@mkdir -p $(SELFTEST)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_misplaced.tcl RUN_LOG_NAME_STEM=selftest_build \
@@ -449,6 +450,19 @@ views-selftest: $(ROUTED_STAGE)
 	@grep -h '^FAIL' $(SELFTEST)/views_spef.log $(SELFTEST)/views_lef.log
 	@echo "views-selftest: the views failed on the missing SPEF and on the truncated LEF, as they must"
 
+# The flow's open-net scan of an extraction (scripts/spef_open_nets.py, read
+# by flow/eco.tcl after each repair round) fails on a net split in two and on
+# a file that ends inside a net, and passes the joined net
+spef-open-selftest:
+	@mkdir -p $(SELFTEST_LOCAL)
+	python3 scripts/spef_open_nets.py tests/cases/spef_open_net.spef > $(SELFTEST_LOCAL)/spef_open.log; test $$? -eq 1
+	grep -q '^spef-open: 1 nets open of 2$$' $(SELFTEST_LOCAL)/spef_open.log
+	grep -q '^spef-open: open open_net 3 pins in 2 parts' $(SELFTEST_LOCAL)/spef_open.log
+	! grep -q 'open joined_net' $(SELFTEST_LOCAL)/spef_open.log
+	python3 scripts/spef_open_nets.py tests/cases/spef_truncated.spef > $(SELFTEST_LOCAL)/spef_truncated.log; test $$? -eq 2
+	grep -q '^spef-open: FAIL .* ends inside net' $(SELFTEST_LOCAL)/spef_truncated.log
+	@echo "spef-open-selftest: the scan failed on the split net and on the truncated file, as it must"
+
 # Models and cases
 model:
 	scripts/run_models.sh
@@ -459,6 +473,7 @@ cases:
 # What CI runs on every landing
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
+	$(MAKE) spef-open-selftest
 	$(MAKE) gpl
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -117,6 +117,11 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_ROUNDS = 3
 export ECO_CAP_MARGIN = 25
+# Drivers over this fraction of their capacitance limit on the extraction
+# get a buffer, since repair judges long nets on estimates (run r25: 0.104 pF
+# estimated, 0.304 pF extracted)
+export ECO_NEAR_CAP_FRACTION = 0.85
+export ECO_OPEN_NETS_SCRIPT = $(PROJECT_DIR)/scripts/spef_open_nets.py
 export ECO_HOLD_SLACK_MARGIN = 0.1
 export ECO_CELL_PAD_IN_SITES = 1
 export ECO_ROUTE_LAYERS_TCL = $(FASTROUTE_TCL)

@@ -241,7 +241,7 @@ proc eco_clock_balance { } {
 }
 
 set block [ord::get_db_block]
-foreach name {ECO_ROUNDS ECO_CAP_MARGIN ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
+foreach name {ECO_ROUNDS ECO_CAP_MARGIN ECO_NEAR_CAP_FRACTION ECO_OPEN_NETS_SCRIPT ECO_HOLD_SLACK_MARGIN ECO_CELL_PAD_IN_SITES ECO_ROUTE_LAYERS_TCL ECO_ROUTE_ADJUST_TCL RCX_RULES
     MAX_REPAIR_ANTENNAS_ITER_DRT OPENROAD_EXE NUM_CORES} {
   if { ![env_var_exists_and_non_empty $name] } {
     utl::error FLW 981 "$name is not set. The route stage clears HOLD_SLACK_MARGIN, the placement\
@@ -438,11 +438,184 @@ proc eco_repair_constant_nets { } {
   puts "ECO: [llength $constant] nets with constant drivers, $changed of them buffered"
 }
 
+# Output capacitance limits of the standard cells at the slow corner, from
+# their Liberty: the lowest max_capacitance of a cell's pins, or the
+# library's default where the cell gives none
+proc eco_cap_limits { } {
+  set files [lsearch -all -inline $::env(SLOW_LIB_FILES) *sg13g2_stdcell_*]
+  if { [llength $files] != 1 } {
+    utl::error FLW 969 "Capacitance limits: [llength $files] standard cell Liberty files in SLOW_LIB_FILES, expected 1."
+  }
+  set stream [open [lindex $files 0]]
+  set default ""
+  set unit ""
+  set cell ""
+  set own [dict create]
+  set cells {}
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^\s*capacitive_load_unit\s*\(\s*1\s*,\s*(\w+)\s*\)} $line -> unit] } {
+      continue
+    }
+    if { [regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line -> default] } {
+      continue
+    }
+    if { [regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell] } {
+      lappend cells $cell
+      continue
+    }
+    if { $cell != "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line -> value] } {
+      if { ![dict exists $own $cell] || $value < [dict get $own $cell] } {
+        dict set own $cell $value
+      }
+    }
+  }
+  close $stream
+  if { [string tolower $unit] != "pf" || $default == "" || [llength $cells] < 10 } {
+    utl::error FLW 968 "Capacitance limits: unit '$unit', default '$default', [llength $cells] cells read; expected pf, a default and the cells."
+  }
+  set limits [dict create]
+  foreach cell $cells {
+    dict set limits $cell [expr { [dict exists $own $cell] ? [dict get $own $cell] : $default }]
+  }
+  return $limits
+}
+
+# Drivers whose extracted load is within a fraction of their limit
+# Repair runs on placement estimates, which put long routed nets far below
+# their extraction: on run r25's second round the net of a collar register
+# (sweep/rec/g_collar[3].collar/dout_b[6]) read 0.104 pF estimated and
+# 0.304 pF extracted, so no capacitance margin in repair_design reaches it.
+# This list is taken on the round's extraction, before repair. Clock nets
+# and macro pins are left out.
+proc eco_near_cap_limit { fraction clock_nets when } {
+  set limits [eco_cap_limits]
+  set floor [expr { $fraction * [tcl::mathfunc::min {*}[dict values $limits]] }]
+  set report $::env(REPORTS_DIR)/5_3_eco_[string map {" " _} $when]_near_cap.rpt
+  set_max_capacitance $floor [current_design]
+  report_check_types -max_capacitance -violators -scenes slow -digits 4 > $report
+  set listed [sta::max_capacitance_violation_count]
+  # A limit far above every cell's leaves the cells' own limits in force
+  set_max_capacitance 1000 [current_design]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set near {}
+  set parsed 0
+  foreach {line name limit cap slack} [regexp -all -inline -line \
+      {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)\s*$} $text] {
+    incr parsed
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { ![dict exists $limits $master] } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] != 1 || [[sta::sta_to_db_net $net] getName] in $clock_nets } {
+      continue
+    }
+    if { $cap > $fraction * [dict get $limits $master] } {
+      lappend near [list $name $cap [dict get $limits $master]]
+    }
+  }
+  if { $parsed != $listed } {
+    utl::error FLW 967 "Capacitance: $listed pins over [format %.3f $floor] pF counted, $parsed parsed from $report."
+  }
+  puts [format "ECO %s: %d driver pins over %.0f%% of their capacitance limit on the extraction" \
+    $when [llength $near] [expr { 100 * $fraction }]]
+  return $near
+}
+
+# Put a strong buffer right after each driver of the list whose net repair
+# left as it was, so that the long routed net hangs on the buffer's limit
+# (1.2 pF for sg13g2_buf_4) and the driver sees a short one. It runs after
+# timing repair, which judges the net on its estimate and would take the
+# buffer out again.
+proc eco_buffer_near_limit { near fraction before round } {
+  set limits [eco_cap_limits]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inserted 0
+  set kept 0
+  foreach entry $near {
+    lassign $entry name cap limit
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+      incr kept
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isDoNotTouch] || ![dict exists $before [$net getName]] } {
+      incr kept
+      continue
+    }
+    # The loads must be those of the extraction, and the limit of the
+    # driver as it is now must still be within reach of the extracted load
+    set loads_then [lsort [lmap item [dict get $before [$net getName]] { lrange $item 0 1 }]]
+    set loads_now {}
+    foreach other [$net getITerms] {
+      lappend loads_now [list [[$other getInst] getName] [[$other getMTerm] getName]]
+    }
+    set master [[$iterm getInst] getMaster]
+    if { $loads_then ne [lsort $loads_now] || ![dict exists $limits [$master getName]]
+         || $cap <= $fraction * [dict get $limits [$master getName]] } {
+      incr kept
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name eco_cap_buf_r$round -net_name eco_cap_net_r$round]
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    if { [[$iterm getNet] getName] == [$net getName] || [[$db_buffer findITerm X] getNet] != $net } {
+      utl::error FLW 966 "Capacitance buffer on [$net getName]: the driver $name does not drive it through the buffer."
+    }
+    puts [format "ECO round %d: %s drove %.3f pF of %.3f, now through %s (sg13g2_buf_4)" \
+      $round $name $cap $limit [$db_buffer getName]]
+    incr inserted
+  }
+  puts "ECO round $round: $inserted capacitance buffers inserted, $kept drivers left to repair\
+    (net changed, don't touch or resized)"
+}
+
+# Nets whose extraction leaves a pin apart from the rest
+# Run r25's route gave spare_sweep_rec_6_tielo1_net wires that detailed
+# routing and the routing check took as connected, while its extraction
+# joined only seven of its nine pins, and sign-off's parasitics check failed
+# on it. Such nets are routed again from new guides in the next round.
+proc eco_open_nets { round } {
+  set spef $::env(RESULTS_DIR)/5_3_eco.spef
+  set log $::env(REPORTS_DIR)/5_3_eco_open_round$round.txt
+  file delete $log
+  set status 0
+  if { [catch { exec python3 $::env(ECO_OPEN_NETS_SCRIPT) $spef > $log 2>@ stderr } message options] } {
+    set code [lindex [dict get $options -errorcode] 0]
+    if { $code != "CHILDSTATUS" || [lindex [dict get $options -errorcode] 2] != 1 } {
+      utl::error FLW 965 "Open nets: $::env(ECO_OPEN_NETS_SCRIPT) failed on $spef ($message)."
+    }
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  if { ![regexp -line {^spef-open: (\d+) nets open of (\d+)$} $text -> count total] } {
+    utl::error FLW 964 "Open nets: no summary line in $log."
+  }
+  set names [lmap {line name} [regexp -all -inline -line {^spef-open: open (\S+) } $text] { set name }]
+  if { [llength $names] != $count } {
+    utl::error FLW 963 "Open nets: $count counted, [llength $names] listed in $log."
+  }
+  puts "ECO round $round extraction: $count of $total nets open[expr { $count ? ": [join [lrange $names 0 9] { }]" : "" }]"
+  return $names
+}
+
 # The rounds
 if { ![string is integer -strict $::env(ECO_ROUNDS)] || $::env(ECO_ROUNDS) < 1 } {
   utl::error FLW 979 "ECO_ROUNDS is $::env(ECO_ROUNDS), not a count of one or more."
 }
 set eco_input $::env(RESULTS_DIR)/5_2_route.odb
+set open_nets {}
 for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } {
   # Time the round's input before repair
   puts "ECO round $eco_round: extracting $eco_input"
@@ -468,6 +641,9 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
       eco_report "round $eco_round clock balanced"
     }
   }
+
+  # Drivers near their capacitance limit on this extraction
+  set near [eco_near_cap_limit $::env(ECO_NEAR_CAP_FRACTION) [lmap net [sta::find_all_clk_nets] { $net getName }] "round $eco_round before"]
 
   # Keep the clock tree
   # Mark the clock nets dont_touch and bar the sequential cells from resizing.
@@ -515,6 +691,7 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # to 0.48 ns worse after routing.
   log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+  eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round
   set free [eco_legalize $block $placed]
   # Estimate and repair again where legalization moved cells far from where
   # repair saw them, and legalize only the cells that this adds
@@ -552,14 +729,25 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
       incr removed
     }
   }
-  foreach name $clock_eco_nets {
+  foreach name [concat $clock_eco_nets $open_nets] {
     set net [$block findNet $name]
-    if { $net != "NULL" && [lsearch -exact $changed_nets $net] < 0 } {
+    if { $net == "NULL" } {
+      if { $name in $open_nets } {
+        utl::error FLW 962 "Open net $name of the extraction is not in the database."
+      }
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+    if { [lsearch -exact $changed_nets $net] < 0 } {
       lappend changed_nets $net
       incr changed
     }
   }
-  puts "ECO: $changed nets changed or added (with [llength $clock_eco_nets] of the clock balance), wires of $removed removed"
+  puts "ECO: $changed nets changed or added (with [llength $clock_eco_nets] of the clock balance and [llength $open_nets] open in the extraction), wires of $removed removed"
   if { [llength $touched_clocks] } {
     utl::error FLW 982 "Repair changed [llength $touched_clocks] clock nets, first [lindex $touched_clocks 0]."
   }
@@ -648,6 +836,7 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   set eco_input $::env(RESULTS_DIR)/5_3_eco_round$eco_round.odb
   orfs_write_db $eco_input
   eco_extract $eco_input
+  set open_nets [eco_open_nets $eco_round]
   set met [eco_report "round $eco_round after"]
   report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} \
     -digits 3 > $::env(REPORTS_DIR)/5_3_eco_setup_round$eco_round.rpt
@@ -682,9 +871,12 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # first round that met timing with three drivers over their limit, which
   # sign-off's electrical check then failed.
   set capacitance [sta::max_capacitance_violation_count]
-  if { $met && $capacitance == 0 && $antennas == 0 && $violations == 0 } {
-    puts "ECO: setup and hold met with no capacitance miss and no antenna net after round $eco_round, no further round"
+  if { $met && $capacitance == 0 && $antennas == 0 && $violations == 0 && [llength $open_nets] == 0 } {
+    puts "ECO: setup and hold met with no capacitance miss, no antenna net and no open extraction after round $eco_round, no further round"
     break
+  }
+  if { $eco_round == $::env(ECO_ROUNDS) && [llength $open_nets] > 0 } {
+    puts "ECO: [llength $open_nets] nets open in the extraction after the last round"
   }
   if { $eco_round == $::env(ECO_ROUNDS) && $capacitance > 0 } {
     puts "ECO: $capacitance pins over their capacitance limit after the last round"
