@@ -517,7 +517,7 @@ proc eco_near_cap_limit { fraction clock_nets when } {
       continue
     }
     if { $cap > $fraction * [dict get $limits $master] } {
-      lappend near [list $name $cap [dict get $limits $master]]
+      lappend near [list $name $cap [dict get $limits $master] [[sta::sta_to_db_net $net] getName]]
     }
   }
   if { $parsed != $listed } {
@@ -528,18 +528,20 @@ proc eco_near_cap_limit { fraction clock_nets when } {
   return $near
 }
 
-# Put a strong buffer right after each driver of the list whose net repair
-# left as it was, so that the long routed net hangs on the buffer's limit
-# (1.2 pF for sg13g2_buf_4) and the driver sees a short one. It runs after
-# timing repair, which judges the net on its estimate and would take the
-# buffer out again.
-proc eco_buffer_near_limit { near fraction before round } {
+# Put a strong buffer right after each driver of the list whose net is as
+# the extraction saw it, so that the long routed net hangs on the buffer's
+# limit (1.2 pF for sg13g2_buf_4) and the driver sees a short one. Pass a
+# runs before repair, so that repair leaves those nets alone (run r25's
+# second round rebuffered fanout40927/X on its estimate and the route came
+# out at 0.32 pF again); pass b runs after timing repair, which judges the
+# nets on their estimates and may take a buffer out again.
+proc eco_buffer_near_limit { near fraction before round pass } {
   set limits [eco_cap_limits]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set inserted 0
   set kept 0
   foreach entry $near {
-    lassign $entry name cap limit
+    lassign $entry name cap limit net_then
     set pin [get_pins -quiet $name]
     if { [llength $pin] != 1 } {
       incr kept
@@ -547,13 +549,17 @@ proc eco_buffer_near_limit { near fraction before round } {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if { $net == "NULL" || [$net isDoNotTouch] || ![dict exists $before [$net getName]] } {
+    if { $net == "NULL" || [$net isDoNotTouch] || ![dict exists $before $net_then] } {
+      if { $pass == "a" } {
+        puts "ECO round $round: $name left to repair: its net is [expr { $net == "NULL" ? "gone" : [$net isDoNotTouch] ? "don't touch" : "not in the record" }]"
+      }
       incr kept
       continue
     }
-    # The loads must be those of the extraction, and the limit of the
-    # driver as it is now must still be within reach of the extracted load
-    set loads_then [lsort [lmap item [dict get $before [$net getName]] { lrange $item 0 1 }]]
+    # The pins must be those of the extraction (under any net name, since
+    # taking a buffer out may keep either net), and the limit of the driver
+    # as it is now must still be within reach of the extracted load
+    set loads_then [lsort [lmap item [dict get $before $net_then] { lrange $item 0 1 }]]
     set loads_now {}
     foreach other [$net getITerms] {
       lappend loads_now [list [[$other getInst] getName] [[$other getMTerm] getName]]
@@ -561,13 +567,17 @@ proc eco_buffer_near_limit { near fraction before round } {
     set master [[$iterm getInst] getMaster]
     if { $loads_then ne [lsort $loads_now] || ![dict exists $limits [$master getName]]
          || $cap <= $fraction * [dict get $limits [$master getName]] } {
+      # In the second pass a changed net is the buffer of the first
+      if { $pass == "a" } {
+        puts "ECO round $round: $name left to repair: [expr { $loads_then ne [lsort $loads_now] ? "its pins changed" : "its driver is now [$master getName]" }]"
+      }
       incr kept
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name eco_cap_buf_r$round -net_name eco_cap_net_r$round]
+      -buffer_name eco_cap_buf_r$round$pass -net_name eco_cap_net_r$round$pass]
     set db_buffer [sta::sta_to_db_inst $buffer]
     if { [[$iterm getNet] getName] == [$net getName] || [[$db_buffer findITerm X] getNet] != $net } {
       utl::error FLW 966 "Capacitance buffer on [$net getName]: the driver $name does not drive it through the buffer."
@@ -576,15 +586,15 @@ proc eco_buffer_near_limit { near fraction before round } {
       $round $name $cap $limit [$db_buffer getName]]
     incr inserted
   }
-  puts "ECO round $round: $inserted capacitance buffers inserted, $kept drivers left to repair\
-    (net changed, don't touch or resized)"
+  puts "ECO round $round pass $pass: $inserted capacitance buffers inserted, $kept drivers left as they are"
 }
 
 # Nets whose extraction leaves a pin apart from the rest
 # Run r25's route gave spare_sweep_rec_6_tielo1_net wires that detailed
 # routing and the routing check took as connected, while its extraction
 # joined only seven of its nine pins, and sign-off's parasitics check failed
-# on it. Such nets are routed again from new guides in the next round.
+# on it. In the next round such a tie net is split (eco_split_open_ties) and
+# any other open net is routed again from new guides.
 proc eco_open_nets { round } {
   set spef $::env(RESULTS_DIR)/5_3_eco.spef
   set log $::env(REPORTS_DIR)/5_3_eco_open_round$round.txt
@@ -606,8 +616,92 @@ proc eco_open_nets { round } {
   if { [llength $names] != $count } {
     utl::error FLW 963 "Open nets: $count counted, [llength $names] listed in $log."
   }
+  set open [dict create]
+  foreach name $names {
+    dict set open $name {}
+  }
+  foreach {line name inst pin} [regexp -all -inline -line {^spef-open: apart (\S+) (\S+) (\S+)$} $text] {
+    if { ![dict exists $open $name] } {
+      utl::error FLW 961 "Open nets: pin $inst $pin listed apart on $name, which is not listed open, in $log."
+    }
+    dict lappend open $name [list $inst $pin]
+  }
   puts "ECO round $round extraction: $count of $total nets open[expr { $count ? ": [join [lrange $names 0 9] { }]" : "" }]"
-  return $names
+  return $open
+}
+
+# Give the pins that the last extraction left apart on a tie net a tie cell
+# of their own beside them, since the same guides gave the same open route
+# again (spare_sweep_rec_6_tielo1_net in run r25's third round and in the
+# first round on its route after). A spare cluster's new tie takes the
+# cluster's next free tie name. Other open nets are returned, to be routed
+# again from new guides.
+proc eco_split_open_ties { block open round } {
+  set again {}
+  set split 0
+  dict for {name apart} $open {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 962 "Open net $name of the extraction is not in the database."
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] || [llength $apart] == 0 } {
+      lappend again $name
+      continue
+    }
+    set iterms {}
+    foreach pair $apart {
+      lassign $pair inst_name pin
+      set inst [$block findInst $inst_name]
+      if { $inst == "NULL" || [$inst findITerm $pin] == "NULL" || [[$inst findITerm $pin] getNet] != $net } {
+        utl::error FLW 960 "Open net $name: no pin $inst_name/$pin on it."
+      }
+      lappend iterms [$inst findITerm $pin]
+    }
+    set tie_inst [$driver getInst]
+    set tie_name ""
+    if { [regexp {^(spare_.+_\d+_tie(lo|hi))\d$} [$tie_inst getName] -> prefix] } {
+      for { set digit 0 } { $digit <= 9 } { incr digit } {
+        if { [$block findInst $prefix$digit] == "NULL" && [$block findNet $prefix${digit}_net] == "NULL" } {
+          set tie_name $prefix$digit
+          break
+        }
+      }
+    } else {
+      set tie_name eco_tie_r${round}_[expr { $split + 1 }]
+    }
+    if { $tie_name == "" } {
+      utl::error FLW 959 "Open net $name: no free tie name beside [$tie_inst getName]."
+    }
+    set tie [odb::dbInst_create $block [$tie_inst getMaster] $tie_name]
+    lassign [[[lindex $iterms 0] getInst] getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block ${tie_name}_net]
+    [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $tie_net
+      $inst setDoNotTouch $kept
+    }
+    $net setDoNotTouch $held
+    $tie_net setDoNotTouch $held
+    $tie setDoNotTouch [$tie_inst isDoNotTouch]
+    puts "ECO round $round: [llength $iterms] pins apart on $name moved to a new tie cell $tie_name"
+    incr split
+  }
+  puts "ECO round $round: $split open tie nets split, [llength $again] open nets to route again"
+  return $again
 }
 
 # The rounds
@@ -615,7 +709,7 @@ if { ![string is integer -strict $::env(ECO_ROUNDS)] || $::env(ECO_ROUNDS) < 1 }
   utl::error FLW 979 "ECO_ROUNDS is $::env(ECO_ROUNDS), not a count of one or more."
 }
 set eco_input $::env(RESULTS_DIR)/5_2_route.odb
-set open_nets {}
+set open_nets [dict create]
 for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } {
   # Time the round's input before repair
   puts "ECO round $eco_round: extracting $eco_input"
@@ -670,6 +764,9 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
     }
   }
 
+  # Mend the nets that the last round's extraction left open
+  set open_again [eco_split_open_ties $block $open_nets $eco_round]
+
   # Repair design rules, then timing
   # Repair runs on placement parasitics outside incremental global routing.
   # A database read from a file has no global routes, so rebuffering fails
@@ -677,6 +774,10 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # stopped repair with GRT-0703 and GRT-0228.
   source $::env(ECO_ROUTE_LAYERS_TCL)
   est::set_parasitics_src placement
+  # Buffer the drivers near their limit on the extraction first, so that
+  # repair works around the buffers, and again after timing repair where
+  # it took one out
+  eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round a
   # Leave more capacitance margin than slew margin. With 10%, the second
   # round aimed fanout40927/X at 270 fF and its route came out at 317 fF, one
   # of two drivers over the limit in run r24.
@@ -691,7 +792,7 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # to 0.48 ns worse after routing.
   log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
-  eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round
+  eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round b
   set free [eco_legalize $block $placed]
   # Estimate and repair again where legalization moved cells far from where
   # repair saw them, and legalize only the cells that this adds
@@ -729,10 +830,10 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
       incr removed
     }
   }
-  foreach name [concat $clock_eco_nets $open_nets] {
+  foreach name [concat $clock_eco_nets $open_again] {
     set net [$block findNet $name]
     if { $net == "NULL" } {
-      if { $name in $open_nets } {
+      if { $name in $open_again } {
         utl::error FLW 962 "Open net $name of the extraction is not in the database."
       }
       continue
@@ -747,7 +848,7 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
       incr changed
     }
   }
-  puts "ECO: $changed nets changed or added (with [llength $clock_eco_nets] of the clock balance and [llength $open_nets] open in the extraction), wires of $removed removed"
+  puts "ECO: $changed nets changed or added (with [llength $clock_eco_nets] of the clock balance and [llength $open_again] open in the extraction routed again), wires of $removed removed"
   if { [llength $touched_clocks] } {
     utl::error FLW 982 "Repair changed [llength $touched_clocks] clock nets, first [lindex $touched_clocks 0]."
   }
@@ -871,12 +972,12 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # first round that met timing with three drivers over their limit, which
   # sign-off's electrical check then failed.
   set capacitance [sta::max_capacitance_violation_count]
-  if { $met && $capacitance == 0 && $antennas == 0 && $violations == 0 && [llength $open_nets] == 0 } {
+  if { $met && $capacitance == 0 && $antennas == 0 && $violations == 0 && [dict size $open_nets] == 0 } {
     puts "ECO: setup and hold met with no capacitance miss, no antenna net and no open extraction after round $eco_round, no further round"
     break
   }
-  if { $eco_round == $::env(ECO_ROUNDS) && [llength $open_nets] > 0 } {
-    puts "ECO: [llength $open_nets] nets open in the extraction after the last round"
+  if { $eco_round == $::env(ECO_ROUNDS) && [dict size $open_nets] > 0 } {
+    puts "ECO: [dict size $open_nets] nets open in the extraction after the last round"
   }
   if { $eco_round == $::env(ECO_ROUNDS) && $capacitance > 0 } {
     puts "ECO: $capacitance pins over their capacitance limit after the last round"

@@ -7,7 +7,8 @@ resistor at all. Nets named in the name map but without a *D_NET section are
 not listed here (the flow's extraction leaves out nets without wires).
 
 Usage: spef_open_nets.py FILE.spef
-Prints "spef-open: N nets open of M" and one line per open net, then exits 1
+Prints "spef-open: N nets open of M", one line per open net and one line
+per pin apart from the part that holds the net's driver, then exits 1
 when any net is open, 2 on a file it cannot read or parse, 0 otherwise.
 """
 import sys
@@ -29,6 +30,17 @@ def node_name(token, net):
         if owner == net:
             return 'N' + index
     return 'P' + token
+
+
+def pin_name(names, node):
+    # Pins print as INSTANCE PIN (or PORT -), with the name map applied
+    token = node[1:]
+    if node[0] == 'N':
+        return f"{token} -"
+    if ':' in token:
+        owner, pin = token.rsplit(':', 1)
+        return f"{names.get(owner, owner)} {pin}"
+    return f"{names.get(token, token)} -"
 
 
 def main(path):
@@ -64,6 +76,7 @@ def main(path):
                 section = 'net'
                 net = fields[1]
                 pins = []
+                drivers = []
                 parent = {}
                 resistors = 0
                 nets += 1
@@ -77,7 +90,21 @@ def main(path):
                 if len(pins) > 1:
                     roots = {find(parent, pin) for pin in pins}
                     if resistors == 0 or len(roots) > 1:
-                        opened.append((names.get(net, net), len(pins), len(roots), resistors))
+                        # The pins apart from the driver's part (or from the
+                        # largest part where no pin drives)
+                        parts = {}
+                        for pin in pins:
+                            parts.setdefault(find(parent, pin), []).append(pin)
+                        if resistors == 0:
+                            parts = {pin: [pin] for pin in pins}
+                        keep = None
+                        for pin in drivers:
+                            keep = find(parent, pin) if resistors else pin
+                        if keep is None:
+                            keep = max(parts, key=lambda root: len(parts[root]))
+                        apart = [pin for root, group in parts.items() if root != keep for pin in group]
+                        opened.append((names.get(net, net), len(pins), len(parts), resistors,
+                                       [pin_name(names, pin) for pin in apart]))
                 net = None
                 section = None
                 continue
@@ -87,6 +114,8 @@ def main(path):
                     return 2
                 pin = node_name(fields[1], net)
                 pins.append(pin)
+                if fields[2] == 'O':
+                    drivers.append(pin)
                 find(parent, pin)
             elif section == '*RES':
                 if len(fields) < 4:
@@ -103,8 +132,10 @@ def main(path):
         print(f"spef-open: FAIL no *D_NET in {path}")
         return 2
     print(f"spef-open: {len(opened)} nets open of {nets}")
-    for name, count, parts, resistors in opened:
+    for name, count, parts, resistors, apart in opened:
         print(f"spef-open: open {name} {count} pins in {parts} parts, {resistors} resistors")
+        for pin in apart:
+            print(f"spef-open: apart {name} {pin}")
     return 1 if opened else 0
 
 
