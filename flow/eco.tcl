@@ -696,7 +696,9 @@ proc eco_split_open_ties { block open round } {
     }
     $net setDoNotTouch $held
     $tie_net setDoNotTouch $held
-    $tie setDoNotTouch [$tie_inst isDoNotTouch]
+    # Marked dont_touch like the cluster's other tie cells once the supply
+    # pins are connected, since global_connect skips a dont_touch cell
+    lappend ::eco_new_ties [list $tie [$tie_inst isDoNotTouch]]
     puts "ECO round $round: [llength $iterms] pins apart on $name moved to a new tie cell $tie_name"
     incr split
   }
@@ -764,9 +766,6 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
     }
   }
 
-  # Mend the nets that the last round's extraction left open
-  set open_again [eco_split_open_ties $block $open_nets $eco_round]
-
   # Repair design rules, then timing
   # Repair runs on placement parasitics outside incremental global routing.
   # A database read from a file has no global routes, so rebuffering fails
@@ -806,7 +805,33 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   set free [eco_legalize $block $placed_again]
   eco_estimate_nets $free $clock_nets
+
+  # Mend the nets that the last round's extraction left open, after every
+  # repair: with a tie cell made before them, buffer insertion and repair
+  # stopped with EST-0104 (inconsistent parasitics state) in a trial on run
+  # r25's route, even with both tie nets estimated again. The new tie cells
+  # are then legalized alone.
+  set placed_ties [dict create]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      dict set placed_ties [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set ::eco_new_ties {}
+  set open_again [eco_split_open_ties $block $open_nets $eco_round]
+  if { [llength $open_again] < [dict size $open_nets] } {
+    eco_legalize $block $placed_ties
+  }
   global_connect
+  foreach entry $::eco_new_ties {
+    lassign $entry tie held
+    foreach supply {VDD VSS} {
+      if { [$tie findITerm $supply] == "NULL" || [[$tie findITerm $supply] getNet] == "NULL" } {
+        utl::error FLW 958 "New tie cell [$tie getName] has no $supply connection."
+      }
+    }
+    $tie setDoNotTouch $held
+  }
 
   # Remove the wires of every net whose pins changed or moved
   set after [eco_net_pins]
