@@ -724,6 +724,9 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   eco_extract $eco_input
   set_propagated_clock [all_clocks]
   eco_report "round $eco_round before"
+  # Setup on this extraction, before anything changes
+  set setup_before [get_property [lindex [find_timing_paths -scenes slow -path_delay max -group_path_count 1 \
+    -sort_by_slack] 0] slack]
 
   # Balance the clock tree in the first round only
   # Its changed nets are timed without wire until they are routed again,
@@ -789,7 +792,17 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # The setup margin covers the gap between the estimates of the changed nets
   # and their detailed routes. At 0.15 ns the sweep paths still came out 0.33
   # to 0.48 ns worse after routing.
-  log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
+  # After the first round, repair setup only where the extraction misses it.
+  # A second round that met setup on its extraction still repaired 1,704
+  # endpoints within the margin, legalization put one of its rebuffers far
+  # from its net (0.418 ns on scan_enable), and setup read -0.133 ns once
+  # routed (a trial on run r25's route); run r25's third round went the
+  # same way to -0.152 ns.
+  if { $eco_round == 1 || $setup_before < 0.0 } {
+    log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
+  } else {
+    puts [format "ECO round %d: setup met on the extraction (%.3f ns), no setup repair" $eco_round $setup_before]
+  }
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
   eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round b
   set free [eco_legalize $block $placed]
