@@ -22,7 +22,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
   xcheck xcheck-netlist xcheck-selftest xcheck-final xcheck-final-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
   layout-image model cases suppress-mutants suppress-mutants-selftest bench-findings test signoff views views-selftest \
-  gds-compare gds-compare-selftest change-image spare-report-selftest spef-open-selftest
+  gds-compare gds-compare-selftest change-image spare-report-selftest spef-open-selftest base-checksum base-checksum-selftest
 
 # Flow stages
 synth:
@@ -50,7 +50,31 @@ finish:
 	$(ORFS) finish
 
 # Metal-only change of release 1.3, then its final report and GDS
+# Release 1.2's final database by checksum (design review, row 15): the
+# metal-only change starts only from the database that release 1.2's
+# closing run signed off, rebuilt here from the same commit's files.
+BASE_SUMS ?= flow/release_1_2.md5
+BASE_SUMS_DIR ?= $(RESULTS)
+base-checksum:
+	@test -s $(BASE_SUMS) || { echo "base-checksum: FAIL no checksums in $(BASE_SUMS)"; exit 1; }
+	@if (cd $(BASE_SUMS_DIR) && md5sum --strict -c $(abspath $(BASE_SUMS))); then \
+	  echo "base-checksum: PASS $(BASE_SUMS_DIR) holds release 1.2's database"; \
+	else echo "base-checksum: FAIL $(BASE_SUMS_DIR) is not release 1.2's database ($(BASE_SUMS))"; exit 1; fi
+
+# The check fails on a checksum that differs and on a missing file
+base-checksum-selftest:
+	@mkdir -p $(SELFTEST_LOCAL)
+	! $(MAKE) --no-print-directory base-checksum BASE_SUMS=tests/cases/base_checksum_wrong.md5 BASE_SUMS_DIR=tests/cases \
+	  > $(SELFTEST_LOCAL)/base_checksum_wrong.log 2>&1
+	grep -q '^spef_open_net.spef: FAILED$$' $(SELFTEST_LOCAL)/base_checksum_wrong.log
+	grep -q '^base-checksum: FAIL tests/cases is not' $(SELFTEST_LOCAL)/base_checksum_wrong.log
+	! $(MAKE) --no-print-directory base-checksum BASE_SUMS=tests/cases/base_checksum_missing.md5 BASE_SUMS_DIR=tests/cases \
+	  > $(SELFTEST_LOCAL)/base_checksum_missing.log 2>&1
+	grep -q '^base-checksum: FAIL tests/cases is not' $(SELFTEST_LOCAL)/base_checksum_missing.log
+	@echo "base-checksum-selftest: the check failed on the changed file and on the missing file, as it must"
+
 change: finish
+	$(MAKE) --no-print-directory base-checksum
 	$(ORFS_CHANGE) synth
 	$(MAKE) --no-print-directory $(CHANGE_RESULTS)/6_final.gds
 
@@ -569,6 +593,7 @@ bench-findings:
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
 	$(MAKE) spef-open-selftest
+	$(MAKE) base-checksum-selftest
 	$(MAKE) gpl
 	$(MAKE) early
 	$(MAKE) check-floorplan

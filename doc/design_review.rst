@@ -359,5 +359,12 @@ flop joins the shortest chain within reach (483 to 486 in trial m1) and the
 stage writes the variant's chain description. Row 16 is done with the
 configuration pointing at the ``release_1_3`` variant and a ``[frozen]``
 section; release 1.2 is signed off at its own commit rather than through a
-variable. Row 15 is open: the start database is the one that the same
-``make signoff`` builds, and no checksum of release 1.2's database is kept.
+variable. Row 15 is done in part: ``make change`` now runs ``make
+base-checksum``, which fails unless the base variant's final database has the
+checksum in ``flow/release_1_2.md5`` (``make base-checksum-selftest`` shows
+it failing on a changed and on a missing file). The database is rebuilt from
+the committed files of release 1.2's closing commit rather than kept outside
+the build folder, since the build's results are not kept between machines;
+the frozen check and ``make gds-compare`` read that rebuilt database once it
+has passed. Release 1.2 has not signed off, so the checksum file is not
+written and the target stops the change.

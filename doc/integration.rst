@@ -390,7 +390,10 @@ of run r22, has no spare cells. Run r23, the first layout with them, holds
 87 clusters (1,479 cells, 1.71% of the standard-cell area, the farthest
 register 200.5 um from a cluster). Runs r23, r24 and r25 of that layout
 (release 1.2) are not signed off, each on drivers over their capacitance
-limit (README).
+limit, and run r26 stopped in the flow's third repair round before sign-off
+(README). A signed-off release 1.2 may also hold a tie cell that a repair
+round adds to a cluster (``spare_sweep_rec_6_tielo4`` in run r26), where a
+tie net's extraction left two spare pins apart.
 
 Release 1.3 (metal only)
 ------------------------

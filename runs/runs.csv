@@ -24,3 +24,4 @@ r22,2026-12-24,"make signoff on commit 523ca18 in a clean clone, one make call, 
 r23,2026-12-24,"make signoff on commit 67fc38b in a clean clone beside the locked limits, one make call, eight threads",GDS and whole sign-off,0.134,0.000,0.066,0,0,1051289,52.04,"spare cells (87 clusters, 1,479 cells, 1.71% of cell area); clock clusters within memory-row bands (51 gate copies); placer timing view without unloaded ports; ECO legalization without channel blockages (largest move 190.0 um, r22 300.1 um); SIGNOFF FAIL: electrical, 3 capacitance pins (ECO stopped after round 1 with timing met); shift-sim FAIL on 1,131 SDF errors of open spare outputs (script fixed in 0b65590); all other own checks pass: insertion 2.679 ns, skew 0.566 ns, closest stagger gap 2.443 ns fast, drop 1.39%, hold buffers 1.86%; 2 h 28 min; views and release not run; record r23_spare_cells.rst"
 r24,2026-12-25,"make signoff on commit 8f1e877 in a clean clone beside the locked limits, one make call, eight threads",GDS and whole sign-off,0.248,0.000,0.081,0,0,1058710,52.04,"r23's flow with a second repair round while a capacitance limit is broken and the SDF of open spare outputs left out; SIGNOFF FAIL: electrical, 2 capacitance pins after round 2 (fanout40927/X 317.3 fF, dout_b[6] flop Q 304.1 fF); all own checks pass: insertion 2.675 ns, skew 0.580 ns, closest stagger gap 2.443 ns fast, drop 1.39%, hold buffers 1.91%; 3 h 11 min; views and release not run; record r24_release_1_2.rst"
 r25,2026-12-25,"make signoff on commit bf48576 (branch release-1.2) in a clean clone beside the locked limits, one make call, eight threads",GDS and whole sign-off,-0.152,-0.152,0.059,0,0,,52.04,"r24's flow with 25% capacitance margin and up to three repair rounds; rounds left 3, 2 and 1 capacitance pins on the routed extraction; SIGNOFF FAIL, 26 passed: electrical (sweep/rec/g_collar[3].collar/dout_b[6] Q 316.9 fF), parasitics (spare_sweep_rec_6_tielo1_net partial) and slack (clock gating check out_valid to u_offset_gate/u_cell_group3_part1, -0.152 ns); own checks that ran passed: hold buffers 1.96%, drop 1.39%, shift-sim, gatesim-final, xcheck-final; record r25_release_1_2.rst"
+r26,2026-12-25,"make signoff on commit 3bf8a0a (branch release-1.2) in a clean clone beside the locked limits, one make call, eight threads",repair stage (failed DRT-0352),-0.133,-6.737,0.062,1,,,52.04,"r25's route; each repair round buffers drivers over 85% of their capacitance limit on its extraction (44, 2, 2) and splits tie nets whose extraction is open; capacitance pins over after rounds 1 and 2: 2 and 2 (r25: 3 and 2), open nets 1 then 0; setup repair in round 2 took the flow's setup to -0.133 ns (scan_enable to SCE); round 3's global route overflowed on one net (sweep/step_class[197]) and detailed routing stopped with DRT-0352; no sign-off verdict, own checks, views or release; figures from the flow's own extraction at the slow corner; record r26_release_1_2.rst"

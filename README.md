@@ -38,7 +38,16 @@ driver over (a register's Q, 316.9 fF), a spare tie net with partial
 parasitics and a clock gating check 0.152 ns short after its third round, so
 release 1.2 is still not signed off. Removing the stray
 diodes before repair (commit d08d1f4) crashed antenna repair in a trial and
-was reverted (runs/r24_release_1_2.rst, runs/r25_release_1_2.rst).
+was reverted (runs/r24_release_1_2.rst, runs/r25_release_1_2.rst). The
+repair rounds then learned to buffer every driver over 85% of its
+capacitance limit on the round's own extraction and to give the pins that an
+open tie net's extraction leaves apart a tie cell of their own. Closing run
+r26 (commit 3bf8a0a, same setup) had 2 pins over and no open net after its
+second round, but that round's setup repair took the flow's setup to -0.133
+ns, and the third round's global route overflowed on one net, so detailed
+routing stopped with DRT-0352 and the run ended without a sign-off verdict
+(runs/r26_release_1_2.rst). Commit f6572b5 repairs setup after the first
+round only where the extraction misses it; no closing run has carried it.
 Release 1.2 builds from the base variant of the flow (`make finish`), whose
 four changed units are kept in `rtl/release_1_2`.
 
@@ -52,7 +61,9 @@ again, but three changed nets break the antenna rule, the router leaves 11
 shorts at five spare pins, and setup misses by 1.687 ns through spare gates
 in four clusters (runs/m1_metal_change.rst). Trial m3, with each group of
 new gates kept in the nearest clusters, missed setup by 1.201 ns. `make signoff` on this commit
-builds release 1.2's layout, then the change, and signs off the change.
+builds release 1.2's layout, then the change, and signs off the change; until
+release 1.2's checksum is committed it stops before the change, at `make
+base-checksum`.
 
 ## Targets and results
 
@@ -156,17 +167,23 @@ Closed:
 - The settings stamps of `flow/config.mk` no longer race between make calls.
 
 Open (release 1.1 is signed off; `signoff/pending` lists the bench finding
-below, and the items of releases 1.2 and 1.3 below are open):
+below and the open items of releases 1.2 and 1.3 with their figures):
 
 - Release 1.2 (spare cells): closing runs r23, r24 and r25 failed
   sign-off's electrical check on capacitance pins (3, 2 and 1), run r25 also
-  its parasitics check on one spare tie net and setup by 0.152 ns. A buffer after a register whose
-  routed net is over its limit, placed on the extraction, is the next fix. `make views` and `signoff run --release` have not been
-  run on a release 1.2 build.
+  its parasitics check on one spare tie net and setup by 0.152 ns. Run r26
+  (buffers on the extraction, tie split) stopped in its third repair round
+  with DRT-0352 after setup repair in the second round had broken setup
+  (-0.133 ns on the flow's extraction); commit f6572b5 answers the second
+  of these, not the overflow. `signoff/pending` lists each item with its
+  figure. `make views` and `signoff run --release` have not been run on a
+  release 1.2 build.
 - Release 1.3 (`suppress_new`, metal only): antenna, spare-pin shorts and
-  setup through scattered spares keep it from closing on metal alone (trial
-  m2). The spare clusters hold no antenna diode, while release 1.2 relies
-  on 1,049, and one flop each. No closing run has been made.
+  setup through scattered spares keep it from closing on metal alone (trials
+  m2 and m3, rows in `signoff/pending`). The spare clusters hold no antenna
+  diode, while release 1.2 relies on 1,049, and one flop each. No closing
+  run has been made, since release 1.2 is not signed off, and `make change`
+  stops at `make base-checksum` until it is (design review row 15).
 - Bench finding (`make bench-findings`, in `signoff/pending`): after a bank
   conflict leaves lane 1 one fail behind, a same-edge pair on one word on
   the next edge leaves in two tag words, where the interface gives one. The
@@ -221,14 +238,20 @@ names another). `make xcheck-final` runs the four-state reset check on the
 final netlist.
 
 `make change` builds release 1.2's layout (the base variant, from
-`rtl/release_1_2` and the unchanged units), synthesizes the current RTL in
+`rtl/release_1_2` and the unchanged units), checks that its final database
+has the checksum of release 1.2's signed-off database (`make base-checksum`,
+against `flow/release_1_2.md5`, which is not written until release 1.2 signs
+off, so the target stops there for now), synthesizes the current RTL in
 the `release_1_3` variant and makes the metal-only change on release 1.2's
 final database, then its final report and GDS. `make gds-compare
 GDS_REF=... GDS_NEW=...` compares two GDS files layer by layer and fails on
 any difference outside the metal and via layers or any moved, added or
 removed instance; `make gds-compare-selftest GDS_REF=...` shows it failing
 on a moved cell. `make change-image` draws the changed nets.
-`make suppress-mutants` runs the 52 mutants of the `suppress_new` logic
+`make base-checksum-selftest` shows that check failing on a changed and on
+a missing file, and `make spef-open-selftest` shows the repair rounds' scan
+for open nets in an extraction failing on a split net and a truncated file
+(both in `make test`). `make suppress-mutants` runs the 52 mutants of the `suppress_new` logic
 through every bench run, and `make bench-findings` runs the two cases of the
 open bench finding (it fails while the finding is open).
 
