@@ -93,3 +93,36 @@ Next, in commit order
   capacity, on a net whose driver or load legalization moved; the round
   does not yet move such a cell or route the net without the overflowing
   gcell.
+
+Trials of the repair stage after the run
+----------------------------------------
+
+Each trial runs only the repair stage (``make do-5_3_fillcell`` in a work
+folder of its own, eight threads) on a copy of run r25's results up to
+detailed routing, which are run r26's too. Trial e1 carried run r26's code
+and ended exactly as run r26 did (same figures in every round, DRT-0352 in
+the third). Trial e2 carried commit f6572b5 (no setup repair after the
+first round where the extraction meets setup)::
+
+   round 2: no setup repair; after: setup met, hold +0.066 ns,
+            capacitance 1 (fanout41853/X 0.31 pF), 0 nets open
+   round 3: no setup repair; 2 drivers buffered; routed with no violation
+            and no antenna net; after: setup -0.585 ns (2 endpoints),
+            capacitance 1 (fanout42001/X 0.67 pF of 0.6, a buffer added
+            in that round), hold +0.082 ns
+
+The second round now keeps setup, but the third breaks it without any setup
+repair: the worst path is again run r25's clock gating check, from
+``sweep/ctrl/out_valid`` to ``sweep/ctrl/u_offset_gate/u_cell_group3_part1``,
+now through ``sweep/fanout41852`` (an ``sg13g2_buf_2`` that repair_design
+added, 0.268 pF, 0.808 ns). Each round's design repair adds buffers sized on
+placement estimates, and one or two of them come out over their limit or
+slow once routed, so the rounds do not converge on their own. A trial e3
+(commit f6572b5 with ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred from
+design repair, not committed) left one pin over after its first round
+(``fanout40970/X`` 0.35 pF, a buffer from timing repair) and had not ended
+when this record was written.
+
+What this points to, not yet tried: a last round that only buffers the
+drivers near their limit on its extraction and repairs hold, with no design
+or setup repair, so that no buffer is added on estimates at the end.
