@@ -47,7 +47,10 @@ second round, but that round's setup repair took the flow's setup to -0.133
 ns, and the third round's global route overflowed on one net, so detailed
 routing stopped with DRT-0352 and the run ended without a sign-off verdict
 (runs/r26_release_1_2.rst). Commit f6572b5 repairs setup after the first
-round only where the extraction misses it; no closing run has carried it.
+round only where the extraction misses it; no closing run has carried it,
+and in a trial of the repair stage alone its third round still broke setup
+(-0.585 ns on the clock gating check of run r25) through a buffer that design
+repair added on estimates in that round.
 Release 1.2 builds from the base variant of the flow (`make finish`), whose
 four changed units are kept in `rtl/release_1_2`.
 
