@@ -724,9 +724,12 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   eco_extract $eco_input
   set_propagated_clock [all_clocks]
   eco_report "round $eco_round before"
-  # Setup on this extraction, before anything changes
+  # Setup and hold on this extraction, before anything changes
   set setup_before [get_property [lindex [find_timing_paths -scenes slow -path_delay max -group_path_count 1 \
     -sort_by_slack] 0] slack]
+  set hold_before [expr { min(
+    [get_property [lindex [find_timing_paths -scenes fast -path_delay min -group_path_count 1 -sort_by_slack] 0] slack],
+    [get_property [lindex [find_timing_paths -scenes slow -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]) }]
 
   # Balance the clock tree in the first round only
   # Its changed nets are timed without wire until they are routed again,
@@ -780,10 +783,25 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # repair works around the buffers, and again after timing repair where
   # it took one out
   eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round a
-  # Leave more capacitance margin than slew margin. With 10%, the second
-  # round aimed fanout40927/X at 270 fF and its route came out at 317 fF, one
-  # of two drivers over the limit in run r24.
-  log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  # Design repair sizes its buffers on placement estimates, and each round's
+  # own buffers were the ones that came out over their limit or slow once
+  # routed (fanout42001, a buf_2 at 0.67 pF of 0.6, and a buf_2 on the
+  # clock gating check out_valid at -0.585 ns, in the third round of trial
+  # e2 on run r25's route). So design repair runs in the first round, and
+  # in a later one only after timing repair, with the two smallest buffers
+  # barred; a later round otherwise mends only what its extraction shows.
+  set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+  set repair_timing_ran 0
+  if { $eco_round == 1 } {
+    set_dont_use $small_buffers
+    # Leave more capacitance margin than slew margin. With 10%, the second
+    # round aimed fanout40927/X at 270 fF and its route came out at 317 fF,
+    # one of two drivers over the limit in run r24.
+    log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    unset_dont_use $small_buffers
+  } else {
+    puts "ECO round $eco_round: no design repair before timing repair, the extraction's drivers near their limit are buffered"
+  }
   eco_repair_constant_nets
   # Leave hold from scan_enable to scripts/check_scan_enable.tcl, which times
   # the pin with the real stagger step. With the flow's early bound on the
@@ -800,24 +818,36 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # same way to -0.152 ns.
   if { $eco_round == 1 || $setup_before < 0.0 } {
     log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
+    set repair_timing_ran 1
   } else {
     puts [format "ECO round %d: setup met on the extraction (%.3f ns), no setup repair" $eco_round $setup_before]
   }
-  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+  # Hold the same way: trial e3's second round met hold on its extraction
+  # (+0.020 ns) and its hold repair still put 35 buffers on estimates
+  if { $eco_round == 1 || $hold_before < 0.0 } {
+    log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+    set repair_timing_ran 1
+  } else {
+    puts [format "ECO round %d: hold met on the extraction (%.3f ns), no hold repair" $eco_round $hold_before]
+  }
   eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round b
   set free [eco_legalize $block $placed]
   # Estimate and repair again where legalization moved cells far from where
   # repair saw them, and legalize only the cells that this adds
   eco_estimate_nets $free $clock_nets
-  set placed_again [dict create]
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      dict set placed_again [$inst getName] [[$inst getMaster] getName]
+  if { $eco_round == 1 || $repair_timing_ran } {
+    set placed_again [dict create]
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] == "PLACED" } {
+        dict set placed_again [$inst getName] [[$inst getMaster] getName]
+      }
     }
+    set_dont_use $small_buffers
+    log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    unset_dont_use $small_buffers
+    set free [eco_legalize $block $placed_again]
+    eco_estimate_nets $free $clock_nets
   }
-  log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-  set free [eco_legalize $block $placed_again]
-  eco_estimate_nets $free $clock_nets
 
   # Mend the nets that the last round's extraction left open, after every
   # repair: with a tie cell made before them, buffer insertion and repair
