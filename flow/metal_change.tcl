@@ -39,12 +39,22 @@ load_design 6_0_base.odb 6_0_base.sdc
 set block [ord::get_db_block]
 dump_block $block $work/base.dump
 
+# Find spare outputs under held Metal2 wires
+set covered $work/spare_cover.txt
+file delete $covered
+exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(PROJECT_DIR)/scripts/spare_cover.py $base_odb $covered \
+  >@ stdout 2>@ stderr
+if { ![file exists $covered] } {
+  utl::error FLW 964 "The spare cover scan wrote no list."
+}
+
 # Plan the change onto the spares
 set edits $work/edits.tcl
 file delete $edits
 exec python3 $::env(PROJECT_DIR)/scripts/eco_diff.py --base $work/base.dump --new $work/new.dump \
   --liberty [lindex $::env(SLOW_LIB_FILES) 0] --edits $edits --report $::env(REPORTS_DIR)/6_0_metal_change.rpt \
-  --chains $base_chains --chains-out $::env(RESULTS_DIR)/scan_chains.txt --work $work >@ stdout 2>@ stderr
+  --chains $base_chains --chains-out $::env(RESULTS_DIR)/scan_chains.txt --work $work --covered $covered \
+  >@ stdout 2>@ stderr
 if { ![file exists $edits] } {
   utl::error FLW 973 "The change planner wrote no edits."
 }

@@ -332,6 +332,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain listing of release 1.2")
     parser.add_argument("--chains-out")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--covered", required=True, help="spare outputs under held Metal2 (scripts/spare_cover.py)")
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
 
@@ -770,15 +771,24 @@ def place_change(base, new, points, roots, inputs, mapped, register_inputs, adde
         loads = [location(load[0]) for load in base.loads.get(net, []) if load[0] != "port"]
         return centroid(loads)
 
+    # Leave out spares whose output lies under a held Metal2 wire. The router
+    # cannot move that wire, and on run r24's database (trial m3) it shorted
+    # to it at eight such outputs.
+    covered = read_covered(args.covered)
     free = defaultdict(list)
+    left_out = []
     for name, inst in base.insts.items():
         if name.startswith("spare_") and inst["master"] in SPARE_KINDS + [SPARE_FLOP]:
             outputs = [pin for pin, direction in inst["dirs"].items() if direction == "OUTPUT"]
             if outputs:
                 continue
+            if name in covered:
+                left_out.append(name)
+                continue
             free[inst["master"]].append(name)
+    print(f"eco_diff: {len(left_out)} free spares left out with their output under a held Metal2 wire")
     plan = {"cells": [], "flops": [], "nets": set(), "connect": [], "create": [], "chains": [],
-            "points": [], "moves": []}
+            "points": [], "moves": [], "covered": sorted(left_out)}
 
     # Spare flops near the registers they continue
     base_registers = defaultdict(list)
@@ -1037,6 +1047,25 @@ def place_change(base, new, points, roots, inputs, mapped, register_inputs, adde
     return plan
 
 
+def read_covered(path):
+    """Spare instances with an output under another net's Metal2."""
+    names = set()
+    counted = False
+    for line in open(path):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "covered" and len(fields) == 4:
+            names.add(fields[1])
+        elif fields[0] == "count":
+            counted = True
+        else:
+            fail(f"unparsed line in {path}: {line.strip()}")
+    if not counted:
+        fail(f"{path} has no count line, so the scan did not finish")
+    return names
+
+
 def read_chains(path):
     chains = defaultdict(list)
     for line in open(path):
@@ -1095,6 +1124,7 @@ def write_report(plan, changed, points, added_registers, path):
         stream.write(f"\nRectification points: {len(plan['points'])}\n")
         for point in plan["points"]:
             stream.write(f"  {point['net']}: {point['loads']} loads moved to {point['new']}\n")
+        stream.write(f"\nFree spares left out, output under a held Metal2 wire: {len(plan['covered'])}\n")
         stream.write(f"\nSpare gates used: {len(plan['cells'])}\n")
         for cell in plan["cells"]:
             stream.write(f"  {cell['spare']} ({cell['type']}, {cell['distance'] / 1000:.1f} um from its ideal place)\n")
