@@ -291,6 +291,89 @@ for { set attempt 1 } { 1 } { incr attempt } {
 }
 global_connect
 
+# List the changed nets over the antenna ratio
+proc antenna_nets { names } {
+  set found {}
+  foreach name $names {
+    if { [check_antennas -net $name] > 0 } {
+      lappend found $name
+    }
+  }
+  return $found
+}
+set antenna_names [antenna_nets $changed_names]
+puts "Metal change: [llength $antenna_names] changed nets over the antenna ratio after detailed routing:\
+  [join $antenna_names { }]"
+
+# Repair them with layer jumpers
+# repair_antennas inserts jumpers only in global routes and skips the step
+# whenever any net of the block has detailed wires, so the held wires are
+# detached for the global routing and put back before detailed routing. The
+# violating nets lose their wires and are routed again on the jumper guides,
+# and every other net loses the guides that this global routing gave it.
+if { [llength $antenna_names] > 0 } {
+  write_db $work/before_jumpers.odb
+  set instances [llength [$block getInsts]]
+  foreach name $antenna_names {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+  }
+  set detached {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire == "NULL" } {
+      continue
+    }
+    $wire detach
+    lappend detached $wire $net
+  }
+  puts "Metal change: wires of [expr { [llength $detached] / 2 }] nets detached for the jumper repair"
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 50 -allow_congestion
+  repair_antennas -jumper_only -iterations 1
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [lsearch -exact $antenna_names [$net getName]] >= 0 } {
+      continue
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  foreach {wire net} $detached {
+    $wire attach $net
+  }
+  if { [llength [$block getInsts]] != $instances } {
+    utl::error FLW 963 "The jumper repair changed the instance count from $instances to [llength [$block getInsts]]."
+  }
+  source $::env(FASTROUTE_TCL)
+  set drc_report $::env(REPORTS_DIR)/6_0_metal_change_drc_jumpers.rpt
+  file delete $drc_report
+  log_cmd detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
+    -droute_end_iter $::env(METAL_CHANGE_ROUTE_ITERATIONS) -verbose 1
+  if { ![file exists $drc_report] } {
+    utl::error FLW 962 "Detailed routing wrote no report at $drc_report."
+  }
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  set violations 0
+  foreach item [lrange [split [string map [list "violation type:" "\x01"] $text] "\x01"] 1 end] {
+    foreach source [regexp -all -inline {net:\S+} $item] {
+      if { [string range $source 4 end] in $changed_names } {
+        incr violations
+        break
+      }
+    }
+  }
+  global_connect
+  set antenna_names [antenna_nets $changed_names]
+  puts "Metal change: after the jumper repair $violations routing violations on changed nets,\
+    [llength $antenna_names] changed nets over the antenna ratio: [join $antenna_names { }]"
+}
+
 # Judge the routing
 set routed [design_is_routed -verbose]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_0_metal_change_antennas.log]
