@@ -249,3 +249,107 @@ but not the way to and from the clusters. The change stays open on metal
 alone: the spare clusters near the live path are 100 to 500 um from the
 logic that the new term joins, each holds one flop and one inverter, and
 none holds an antenna diode.
+
+Trial m4: covered spare outputs left out, layer jumpers
+-------------------------------------------------------
+
+Trial m4 runs the stage on run r24's database at four threads with two
+changes. First, the stage lists every spare whose output pin lies under a
+Metal2 wire or via of a held net (``scripts/spare_cover.py``), and the
+planner leaves those spares out. In a reproduction of trial m3 every
+short at a spare was at such an output. An output was never routed in
+release 1.2, so the router was free to run a Metal2 wire along the only
+track over it, and the held wire leaves no room for a via. Spare inputs are not counted,
+because each keeps the access that its tie net used. On run r24's database
+387 of the 1,479 spares are left out.
+
+Second, after detailed routing the stage repairs the changed nets' antenna
+violations with layer jumpers. ``repair_antennas -jumper_only`` inserts
+jumpers only into global routes and does nothing while any net of the block
+holds detailed wires. On the routed change it reported 5 violations and
+changed nothing: no jumper, no instance, the same guides on the same 102
+nets. The stage therefore detaches the wires of every net that is not in a
+violation, routes the block globally, runs ``repair_antennas -jumper_only
+-iterations 1``, clears the guides of every other net, attaches the wires
+again and routes only the violating nets on their new guides. The repair
+works on the whole block (289 violations on the global routes, 204 jumpers
+on 174 nets), but only the violating changed nets keep its guides, and the
+stage stops if the instance count changes.
+
+The planner placed the 19 gates in five clusters (``dispatch_0``,
+``bank6_0``, ``bank6_1``, ``live_5``, ``sweep_ctrl_31``) and the nine flops
+252.9 to 588.4 um from their anchors (483.1 um at most in trial m3), and 104
+nets changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - Trial m3
+     - Trial m4
+   * - Setup, slow corner
+     - -1.201 ns, 55 endpoints
+     - -1.249 ns, 33 endpoints, -24.62 ns in all
+   * - Hold
+     - +0.079 ns
+     - +0.087 ns (fast corner)
+   * - Antenna nets
+     - 5
+     - 5 after detailed routing, 3 after the jumpers
+   * - Routing faults of the change
+     - 14 shorts, at spare pins and one Metal3 crossing
+     - 2 shorts, at ``control/_648_`` and ``control/_649_``, no spare pin
+   * - Unchanged nets laid again
+     - 0
+     - not compared
+
+The trial m4 figures come from the stage's log and reports and from an
+OpenSTA run in OpenROAD on the trial's ``6_final.odb`` with the flow's own
+extraction (``6_final.spef``) and the flow's constraints, with propagated
+clocks. The trial m3 figures come from sign-off. Sign-off, ``make
+gds-compare`` and the net-by-net comparison of the unchanged nets were not
+run on trial m4, so the frozen, equivalence and GDS checks are unchecked
+here.
+
+Shorts. The reproduction of trial m3, in the same work folder, left 20
+violations on 11 changed nets after its first pass: 16 shorts with held
+wires at eight spare outputs, one short between two changed nets beside a
+spare, the two shorts below and one spacing fault. Trial m4's first pass left two, and the
+second pass and the jumper pass left the same two::
+
+    Short  net:control/_318_  net:eco_patch_38  (176.06, 773.54) on Metal2
+    Short  net:control/_103_  net:control/net32433  (174.62, 773.12) on Metal3
+
+Both lie at ``control/_648_`` and ``control/_649_``, release 1.2 cells whose
+neighbouring pins sit under held wires. ``control/_103_`` only gains a load
+in the change, but its whole wire is laid again, and routing it again from
+new guides did not clear the crossing.
+
+Antennas. The three nets left over the ratio (``live/_0378_``,
+``live/_0382_``, ``live/net40439``) all fail on Metal4, at cumulative
+ratios of 435.0, 503.7 and 677.9 against 200. A jumper for a Metal4 fault
+goes on Metal6 (TopMetal1), above the change's top routing layer (Metal5), so
+the installed repair cannot serve these three. The other two
+(``live/carry_valid[4]``, ``eco_live_present_0``) were repaired.
+
+Setup. The worst path passes four spare gates in three clusters, each a 1x
+cell, and the last of them drives 125 fF in 1.671 ns::
+
+     5  0.217  0.154  0.257   5.270 ^ live/wire40440/X (sg13g2_buf_8)
+     1  0.091  0.855  0.899   6.169 v spare_bank6_1_nand21/Y (sg13g2_nand2_1)
+     1  0.004  0.176  0.293   6.462 ^ spare_live_5_a21oi0/Y (sg13g2_a21oi_1)
+     1  0.084  0.859  0.721   7.183 v spare_live_5_nand21/Y (sg13g2_nand2_1)
+     2  0.125  1.644  1.671   8.855 ^ spare_bank6_0_a21oi0/Y (sg13g2_a21oi_1)
+                                     -1.249   slack (VIOLATED)
+
+The four spares take 3.58 ns. Leaving the covered spares out moved gates to
+farther clusters, so the worst slack did not improve on trial m3 though
+fewer endpoints fail. A spare ``buf_2`` as a repeater on the 125 fF net of
+``spare_bank6_0_a21oi0`` is the next measure to try. It was not tried in
+this trial.
+
+What still fails: 3 changed nets over the antenna ratio on Metal4, 2
+shorts at release 1.2 cells of ``control``, and setup by 1.249 ns at the
+slow corner on the flow's extraction. No cell moved and no instance was
+added.
