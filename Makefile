@@ -22,7 +22,8 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
   xcheck xcheck-netlist xcheck-selftest xcheck-final xcheck-final-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
   layout-image model cases suppress-mutants suppress-mutants-selftest bench-findings test signoff views views-selftest \
-  gds-compare gds-compare-selftest change-image spare-report-selftest spef-open-selftest base-checksum base-checksum-selftest
+  gds-compare gds-compare-selftest change-image spare-report-selftest spef-open-selftest base-checksum base-checksum-selftest \
+  spare-cover-selftest
 
 # Flow stages
 synth:
@@ -561,6 +562,21 @@ spef-open-selftest:
 	grep -q '^spef-open: FAIL .* ends inside net' $(SELFTEST_LOCAL)/spef_truncated.log
 	@echo "spef-open-selftest: the scan failed on the split net and on the truncated file, as it must"
 
+# Show the spare cover scan failing on a missing database and on one without
+# spares, and the planner refusing a list that the scan did not finish
+spare-cover-selftest: gpl
+	@mkdir -p $(SELFTEST_LOCAL)
+	openroad -python -no_splash -exit scripts/spare_cover.py $(SELFTEST_LOCAL)/missing.odb \
+	  $(SELFTEST_LOCAL)/spare_cover_missing.txt > $(SELFTEST_LOCAL)/spare_cover_missing.log 2>&1; test $$? -eq 2
+	grep -q '^spare_cover: FAIL cannot read .*missing.odb' $(SELFTEST_LOCAL)/spare_cover_missing.log
+	openroad -python -no_splash -exit scripts/spare_cover.py $(RESULTS)/2_floorplan.odb \
+	  $(SELFTEST_LOCAL)/spare_cover_floorplan.txt > $(SELFTEST_LOCAL)/spare_cover_floorplan.log 2>&1; test $$? -eq 2
+	grep -q '^spare_cover: FAIL no spare outputs found' $(SELFTEST_LOCAL)/spare_cover_floorplan.log
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import eco_diff; eco_diff.read_covered(sys.argv[1])' \
+	  tests/cases/spare_cover_truncated.txt > $(SELFTEST_LOCAL)/spare_cover_truncated.log; test $$? -eq 1
+	grep -q '^eco_diff: FAIL .* has no count line' $(SELFTEST_LOCAL)/spare_cover_truncated.log
+	@echo "spare-cover-selftest: the scan failed on the missing and the spare-free database, and the planner on the unfinished list, as it must"
+
 # Models and cases
 model:
 	scripts/run_models.sh
@@ -595,6 +611,7 @@ test:
 	$(MAKE) spef-open-selftest
 	$(MAKE) base-checksum-selftest
 	$(MAKE) gpl
+	$(MAKE) spare-cover-selftest
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-chains
