@@ -253,8 +253,11 @@ removed instance; `make gds-compare-selftest GDS_REF=...` shows it failing
 on a moved cell. `make change-image` draws the changed nets.
 `make base-checksum-selftest` shows that check failing on a changed and on
 a missing file, and `make spef-open-selftest` shows the repair rounds' scan
-for open nets in an extraction failing on a split net and a truncated file
-(both in `make test`). `make suppress-mutants` runs the 52 mutants of the `suppress_new` logic
+for open nets in an extraction failing on a split net and a truncated file.
+`make spare-cover-selftest` shows the metal-only change's scan for spare
+outputs under held Metal2 wires failing on a missing database and on one
+without spares, and its planner refusing an unfinished list (all three in
+`make test`). `make suppress-mutants` runs the 52 mutants of the `suppress_new` logic
 through every bench run, and `make bench-findings` runs the two cases of the
 open bench finding (it fails while the finding is open).
 
