@@ -386,9 +386,33 @@ spare flop is held in reset with its clock, data and scan pins low and is
 on no scan chain. The combinational spares, their tie cells and tie nets
 are dont_touch. ``make spare-report`` lists every cluster with its place
 and cells and counts them by kind. Release 1.1, the signed-off layout
-of run r22, has no spare cells. Run r23, the first layout with them, holds
-87 clusters (1,479 cells, 1.71% of the standard-cell area, the farthest
-register 200.5 um from a cluster) and is not signed off (README).
+of run r22, has no spare cells. Release 1.2, signed off by run r28 (commit
+c4626ac), holds 87 clusters of them (1,480 cells with the tie cell
+``spare_sweep_rec_6_tielo4`` that a repair round added where a tie net's
+extraction left two spare pins apart; 1.70% of the standard-cell area, the
+farthest register 200.5 um from a cluster).
+
+Release 1.2
+-----------
+
+Release 1.2 is the RTL of release 1.1 laid out again with the spare cells,
+signed off by run r28 (``make signoff`` from a clean clone of commit
+c4626ac). For the chip it has the same outline, pins, pin order, supply
+taps and ports as release 1.1; every mask differs, since cells moved. The
+figures of this guide come from run r22 (release 1.1) unless named; those
+of release 1.2 that differ are:
+
+=============================================  ==============  ==============
+Figure                                         Run r22 (1.1)   Run r28 (1.2)
+=============================================  ==============  ==============
+Setup slack, every mode and corner             +0.060 ns       +0.234 ns
+Hold slack, every mode and corner              +0.068 ns       +0.029 ns
+Insertion delay, functional, slow              2.784 ns        2.684 ns
+Skew, registers and memory clock pins          0.553 ns        0.586 ns
+Closest stagger gap, fast                      2.397 ns        2.431 ns
+Static drop, records-only sweep, slow, VDD     14.73 mV        15.00 mV
+Hold buffers                                   2.13%           1.86%
+=============================================  ==============  ==============
 
 Hand-off views
 --------------

@@ -7,16 +7,16 @@ fac_slice,bench_records_start_ns,24064
 fac_slice,bench_sweep_cycles,523
 fac_slice,bench_unload_end_ns,43607
 fac_slice,bench_unload_start_ns,34998
-fac_slice,cell_area_um2,1.02413e+06
+fac_slice,cell_area_um2,1.0539e+06
 fac_slice,core_area_um2,5.5855e+06
 fac_slice,die_area_um2,6.17364e+06
-fac_slice,excepted_endpoints,32357
+fac_slice,excepted_endpoints,32410
 fac_slice,exceptions,22
-fac_slice,hold_slack_ns,0.067647
+fac_slice,hold_slack_ns,0.029084
 fac_slice,max_delays_ns,8.333
 fac_slice,period_ns,8.333
-fac_slice,power_mw,79.5855
-fac_slice,setup_slack_ns,0.059709
+fac_slice,power_mw,81.1933
+fac_slice,setup_slack_ns,0.233936
 fac_slice,synth_cells,37321
-fac_slice,timed_endpoints,37634
-fac_slice,wire_length_um,4.71314e+06
+fac_slice,timed_endpoints,37703
+fac_slice,wire_length_um,5.06911e+06

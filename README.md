@@ -9,30 +9,27 @@ run-length records and a merged history for unload. It is built flat in IHP
 SG13G2 at 120 MHz with 37,335 synthesized cells, two run extractors and 14
 two-port SRAMs.
 
-![Layout of run r22, routed and filled](runs/r22_final.png)
+![Layout of run r28, routed and filled](runs/r28_final.png)
 
-The design is **signed off** at commit 523ca18 by run r22: `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of that commit, in one make call
-at eight threads, gave SIGNOFF PASS (28 items passed), and every check of the
-project's own passed on the same database (runs/r22_clock_balance.rst).
-`signoff/pending` is empty. The release bars (`signoff run
-signoff/fac_slice.toml --release`, on run r22's build in the same clone,
-fast-forwarded to commit 5d15a43, which adds only documents and records)
-also gave SIGNOFF PASS, with 29 items, the record of runs/signoff.csv
-among them. This is release 1.1: the design of commit 523ca18 as run r22
-built it. Release 1.0 (commit e36a41f, run r21) was not signed off: its
-clock tree missed 3.0 ns and 0.6 ns.
+Release 1.2, the RTL of release 1.1 laid out again with spare cells in the
+base layers, is **signed off** at commit c4626ac by run r28: `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of that commit, placed beside a
+copy of the locked limits, in one make call at eight threads, gave SIGNOFF
+PASS (29 items passed, the lock check among them), and every check of the
+project's own passed on the same database (runs/r28_release_1_2.rst). Its
+final database has the checksum 659267387f36c0c9b8cd7ec4728d3244
+(`6_final.odb`). `make views` and `signoff run --release` on run r28's build
+are reported under Hand-off views and in the run record.
 
-Release 1.2, the same RTL laid out again with spare cells in the base
-layers, is **not signed off yet**. Its closing run, run r23 (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit 67fc38b beside the
-locked limits), gave SIGNOFF FAIL: 28 items passed and electrical failed on
-three drivers over their capacitance limit, because the repair rounds
-stopped after a first round that met timing. The shift simulation failed on
-the SDF annotation of the spare cells' open outputs. Both are fixed in
-commits 0b65590 and 22278d9, which have not had a closing run
-(runs/r23_spare_cells.rst). `make signoff` on the current commit builds the
-release 1.2 layout; release 1.1 is rebuilt from commit 523ca18.
+Release 1.1 (commit 523ca18, run r22, no spare cells) was signed off before
+it, with its release bars passed. Release 1.0 (commit e36a41f, run r21) was
+not signed off: its clock tree missed 3.0 ns and 0.6 ns. Runs r23 to r26 on
+the spare-cell layout did not sign off (capacitance pins left by the repair
+rounds, then a third repair round that broke setup and routing); commits
+f6572b5 and 5cf8830 made the later repair rounds mend only what their own
+extraction shows, and run r28 carries them. Run r27, the same command on
+commit 5cf8830, was stopped in its first repair round because of stale
+pending rows.
 
 ## Targets and results
 
@@ -72,21 +69,26 @@ marked as estimates rest on placement or global-routing parasitics.
 | Shift simulation with delays | pass at both corners | pass | `make shift-sim` |
 | Four-state reset, RTL, synthesized and final netlist | no unknown control output, no unknown data word with its valid high | pass, final netlist of run r22 included (`rec_data` and `bulk_out_data` take no sample) | `make xcheck`, `make xcheck-netlist`, `make xcheck-final` |
 
-### Release 1.2 candidate, run r23
+### Release 1.2, run r28
 
-| Target | Limit | Run r23 | Source |
+| Target | Limit | Run r28 (release 1.1, run r22) | Source |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | FAIL: electrical, 3 capacitance pins over at the slow corner (28 items passed) | signoff |
-| Setup, every mode and corner | 0 | +0.134 ns | signoff slack |
-| Hold, every mode and corner | 0 | +0.066 ns | signoff slack |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.679 ns, 0.566 ns | `make check-clock-tree` |
-| Stagger | at least 2 ns | 2.443 ns fast (group 0 to 1) | `make stagger-routed` |
-| Chains | within 2% | 483 to 484 (0.21%) | `make check-chains` |
-| Hold buffers | under 10% | 1.86% | `make check-hold-area` |
-| Static drop, records-only sweep | 2% | 15.01 mV (1.39%, VDD) | `make check-ir` |
-| Shift simulation | pass at both corners | FAIL on 1,131 SDF annotation errors of open spare outputs; the fixed script (commit 0b65590) passes at both corners on run r23's database | `make shift-sim` |
-| Four-state reset, final netlist | pass | pass (`rec_data` and `bulk_out_data` take no sample) | `make xcheck-final` |
-| Spare cells | 1% to 2% of cell area, a cluster near every register | 87 clusters, 1,479 cells, 1.71%, farthest register 200.5 um | `make spare-report` |
+| Sign-off | SIGNOFF PASS | PASS, 29 items (PASS, 28 items) | signoff |
+| Setup, every mode and corner | 0 | +0.234 ns (+0.060 ns) | signoff slack |
+| Hold, every mode and corner | 0 | +0.029 ns, capture, fast (+0.068 ns) | signoff slack |
+| Slew, capacitance, fanout | kit and memory limits | 0 pins over (0) | signoff electrical |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.684 ns, 0.586 ns (2.784, 0.553) | `make check-clock-tree` |
+| Largest tree spread before the balance | none (issue item) | 0.222 ns leaf, 0.156 ns gate (0.43 ns gate) | `make clock-segments` on the first round's extraction |
+| Stagger | at least 2 ns at each corner | 2.431 ns fast, group 0 to 1 (2.397 ns) | `make stagger-routed` |
+| Chains | within 2% | 483 to 484, 0.21% (same) | `make check-chains` |
+| Hold buffers | under 10% | 1.86% (2.13%) | `make check-hold-area` |
+| Static drop, records-only sweep | 2% at 1.25 times the power | 15.00 mV, 1.39%, VDD (14.73 mV, 1.36%) | `make check-ir` |
+| `scan_enable` window, shift simulation | met, pass at both corners | met, pass | `make check-scan-enable`, `make shift-sim` |
+| BIST on the final netlist, four-state reset | pass | pass; items without a sample not applicable | signoff gatesim, `make xcheck-final` |
+| Die area, starting utilization | 6,340,000 um2, 52% | 6,173,641 um2, 52.04% (same) | `make check-floorplan` |
+| Placer's worst slack | moves with placement | -1.996 to -2.066 ns (-24.5 ns, fixed) | flow log, GPL-0106 |
+| Largest repair legalization move | none (issue item) | round 1: 195.8 um, round 2: 12.8 um (round 1: 300.1 um) | flow log |
+| Spare cells | 1% to 2% of cell area, a cluster near every register | 87 clusters, 1,480 cells, 1.70%, farthest register 200.5 um | `make spare-report` |
 
 ## Status
 
@@ -123,26 +125,24 @@ Closed:
   it, and the integration guide (`doc/integration.rst`).
 - The settings stamps of `flow/config.mk` no longer race between make calls.
 
-Open, with nothing in `signoff/pending` (release 1.1 is signed off; the
-items of release 1.2 below are open):
+Open (`signoff/pending` lists the bench finding below):
 
-- Release 1.2 (spare cells): its closing run r23 failed sign-off's
-  electrical check and the shift simulation, both fixed afterwards without a
-  new closing run. `make views` and `signoff run --release` have not been
-  run on a release 1.2 build.
-- ECO legalization still moves repair buffers that land on a memory up to
-  190 um and buffers in full rows up to 78 um (run r23); the channel
-  blockages, the cause of run r22's 300 um moves, are removed before
-  legalizing.
-- Setup margin +0.134 ns (run r23), short of run r21's +0.228 ns.
-
+- Release 1.2's repair legalization still moves buffers that repair put on
+  a memory up to 195.8 um and buffers in full rows up to 77.9 um in the
+  first round (run r28); timing and capacitance are met after the round's
+  own routing, so it cost no margin in run r28.
+- Bench finding (in `signoff/pending`; `make bench-findings` on the branch
+  that builds release 1.3 shows it): after a bank
+  conflict leaves lane 1 one fail behind, a same-edge pair on one word on
+  the next edge leaves in two tag words, where the interface gives one. Not
+  fixed; the RTL of release 1.2 is release 1.1's.
 - One surviving mutant (bulk_tx `bist_mode`) cannot be seen at a port under
   legal stimulus (plan, Verification) and has no test; the mutants check
   passes with it (96.7%).
 - The synthesized design is 1.25 times the planned size (plan, Size).
 - The clock balance runs in the first repair round only. With clusters kept
   within memory-row bands the largest tree spread before the balance fell
-  from 0.43 ns (run r22) to 0.226 ns (run r23), and the skew is set by the
+  from 0.43 ns (run r22) to 0.222 ns (run r28), and the skew is set by the
   balance's bound over the earliest memory pin, not by a tree.
 
 ## Documents
