@@ -19,7 +19,7 @@ simulation, the clock tree, the stagger and the ``scan_enable`` window. The
 checksum of its final database is ``659267387f36c0c9b8cd7ec4728d3244``
 (``6_final.odb``), which ``flow/release_1_2.md5`` holds on the branch that
 builds release 1.3. ``make views`` and ``signoff run --release`` on this build
-are recorded below.
+passed (below).
 
 Run r27
 -------
@@ -215,6 +215,19 @@ Layout
 
 ``make layout-image`` on the run's ``6_final.odb``, in a work folder of its
 own.
+
+Views and release bars
+----------------------
+
+In the run's clone, after the run: ``make views`` (18:09 to 18:17 UTC, 24
+steps, each view read back by the tool that uses it) gave ``views: PASS``.
+The clone was then fast-forwarded to commit 82673f6, which adds this record,
+the README, the integration guide, runs/signoff.csv as the run wrote it and
+the pending list without the release 1.2 flow row, and ``signoff run
+signoff/fac_slice.toml --release --out build/signoff/release -j 8`` on the
+same build gave ``SIGNOFF PASS fac_slice: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, with the record compared (23 of 23
+figures) and the lock check among the passed items. This is release 1.2.
 
 Not run or not checked
 ----------------------

@@ -23,4 +23,4 @@ r21,2026-12-24,"make signoff on commit e36a41f (release 1.0) in a clean clone, o
 r22,2026-12-24,"make signoff on commit 523ca18 in a clean clone, one make call, eight threads",GDS and whole sign-off,0.060,0.000,0.068,0,0,1024130,52.04,"r21's flow up to detailed routing (database hashes equal); first repair round balances the clock tree on its extraction (28 pads out of 27 trees, bound 2.770 ns); stagger check leaves antenna diodes out; SIGNOFF PASS, 28 items; own checks all pass: insertion 2.784 ns, skew 0.553 ns, closest stagger gap 2.397 ns fast, drop 1.36%, hold buffers 2.13%; make signoff 2 h 20 min; then make views passes and signoff --release passes (29 items), release 1.1; record r22_clock_balance.rst"
 r23,2026-12-24,"make signoff on commit 67fc38b in a clean clone beside the locked limits, one make call, eight threads",GDS and whole sign-off,0.134,0.000,0.066,0,0,1051289,52.04,"spare cells (87 clusters, 1,479 cells, 1.71% of cell area); clock clusters within memory-row bands (51 gate copies); placer timing view without unloaded ports; ECO legalization without channel blockages (largest move 190.0 um, r22 300.1 um); SIGNOFF FAIL: electrical, 3 capacitance pins (ECO stopped after round 1 with timing met); shift-sim FAIL on 1,131 SDF errors of open spare outputs (script fixed in 0b65590); all other own checks pass: insertion 2.679 ns, skew 0.566 ns, closest stagger gap 2.443 ns fast, drop 1.39%, hold buffers 1.86%; 2 h 28 min; views and release not run; record r23_spare_cells.rst"
 r27,2026-12-25,"make signoff on commit 5cf8830 (branch release-1.2) in a clean clone beside the locked limits, one make call, eight threads",repair stage (stopped),,,,,,,52.04,"same detailed route as r24 and r25 (5_2_route.odb checksum equal); stopped in its first repair round because the pending rows it carried would have failed sign-off under nothing failing; no figures kept (logs lost with the machine); record in r28_release_1_2.rst"
-r28,2026-12-25,"make signoff on commit c4626ac (branch release-1.2) in a clean clone beside the locked limits, one make call, eight threads",GDS and whole sign-off,0.234,0.000,0.029,0,0,1053900,52.04,"release 1.2: repair rounds after the first mend only what their extraction shows (round 1: 44 capacitance buffers, setup met, 1 pin and 1 open tie net left; round 2: 3 capacitance buffers and a tie split, no design or timing repair); SIGNOFF PASS, 29 items, lock check in; own checks all pass: insertion 2.684 ns, skew 0.586 ns, largest tree spread before the balance 0.222 ns, closest stagger gap 2.431 ns fast, drop 1.39%, hold buffers 1.86%, chains 483 to 484; worst setup path sel_offset[31] to extractor 0 with 0.178 ns of skew against it; largest legalization moves 195.8 um (round 1, from a memory) and 12.8 um (round 2); 6_final.odb 659267387f36c0c9b8cd7ec4728d3244; 3 h 48 min; record r28_release_1_2.rst"
+r28,2026-12-25,"make signoff on commit c4626ac (branch release-1.2) in a clean clone beside the locked limits, one make call, eight threads, then make views and signoff --release at 82673f6",GDS and whole sign-off,0.234,0.000,0.029,0,0,1053900,52.04,"release 1.2: repair rounds after the first mend only what their extraction shows (round 1: 44 capacitance buffers, setup met, 1 pin and 1 open tie net left; round 2: 3 capacitance buffers and a tie split, no design or timing repair); SIGNOFF PASS, 29 items, lock check in; own checks all pass: insertion 2.684 ns, skew 0.586 ns, largest tree spread before the balance 0.222 ns, closest stagger gap 2.431 ns fast, drop 1.39%, hold buffers 1.86%, chains 483 to 484; worst setup path sel_offset[31] to extractor 0 with 0.178 ns of skew against it; largest legalization moves 195.8 um (round 1, from a memory) and 12.8 um (round 2); 6_final.odb 659267387f36c0c9b8cd7ec4728d3244; 3 h 48 min; make views passes, signoff --release passes (30 items), release 1.2; record r28_release_1_2.rst"

@@ -18,8 +18,11 @@ copy of the locked limits, in one make call at eight threads, gave SIGNOFF
 PASS (29 items passed, the lock check among them), and every check of the
 project's own passed on the same database (runs/r28_release_1_2.rst). Its
 final database has the checksum 659267387f36c0c9b8cd7ec4728d3244
-(`6_final.odb`). `make views` and `signoff run --release` on run r28's build
-are reported under Hand-off views and in the run record.
+(`6_final.odb`). `make views` on run r28's build passed (24 steps, about 7 min),
+and the release bars (`signoff run signoff/fac_slice.toml --release`, on
+the same build in the same clone, fast-forwarded to commit 82673f6, which
+adds only documents and records) gave SIGNOFF PASS with 30 items, the record
+of runs/signoff.csv compared among them.
 
 Release 1.1 (commit 523ca18, run r22, no spare cells) was signed off before
 it, with its release bars passed. Release 1.0 (commit e36a41f, run r21) was
