@@ -366,5 +366,7 @@ it failing on a changed and on a missing file). The database is rebuilt from
 the committed files of release 1.2's closing commit rather than kept outside
 the build folder, since the build's results are not kept between machines;
 the frozen check and ``make gds-compare`` read that rebuilt database once it
-has passed. Release 1.2 has not signed off, so the checksum file is not
-written and the target stops the change.
+has passed. Release 1.2 is signed off by run r28 (commit c4626ac), and
+``flow/release_1_2.md5`` holds the checksum of that run's ``6_final.odb``;
+trial m5 ran the change on that database (runs, trial m5). No closing run
+of release 1.3 has yet rebuilt the base from this branch and checked it.

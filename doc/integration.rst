@@ -386,14 +386,33 @@ spare flop is held in reset with its clock, data and scan pins low and is
 on no scan chain. The combinational spares, their tie cells and tie nets
 are dont_touch. ``make spare-report`` lists every cluster with its place
 and cells and counts them by kind. Release 1.1, the signed-off layout
-of run r22, has no spare cells. Run r23, the first layout with them, holds
-87 clusters (1,479 cells, 1.71% of the standard-cell area, the farthest
-register 200.5 um from a cluster). Runs r23, r24 and r25 of that layout
-(release 1.2) are not signed off, each on drivers over their capacitance
-limit, and run r26 stopped in the flow's third repair round before sign-off
-(README). A signed-off release 1.2 may also hold a tie cell that a repair
-round adds to a cluster (``spare_sweep_rec_6_tielo4`` in run r26), where a
-tie net's extraction left two spare pins apart.
+of run r22, has no spare cells. Release 1.2, signed off by run r28 (commit
+c4626ac), holds 87 clusters of them (1,480 cells with the tie cell
+``spare_sweep_rec_6_tielo4`` that a repair round added where a tie net's
+extraction left two spare pins apart; 1.70% of the standard-cell area, the
+farthest register 200.5 um from a cluster).
+
+Release 1.2
+-----------
+
+Release 1.2 is the RTL of release 1.1 laid out again with the spare cells,
+signed off by run r28 (``make signoff`` from a clean clone of commit
+c4626ac). For the chip it has the same outline, pins, pin order, supply
+taps and ports as release 1.1; every mask differs, since cells moved. The
+figures of this guide come from run r22 (release 1.1) unless named; those
+of release 1.2 that differ are:
+
+=============================================  ==============  ==============
+Figure                                         Run r22 (1.1)   Run r28 (1.2)
+=============================================  ==============  ==============
+Setup slack, every mode and corner             +0.060 ns       +0.234 ns
+Hold slack, every mode and corner              +0.068 ns       +0.029 ns
+Insertion delay, functional, slow              2.784 ns        2.684 ns
+Skew, registers and memory clock pins          0.553 ns        0.586 ns
+Closest stagger gap, fast                      2.397 ns        2.431 ns
+Static drop, records-only sweep, slow, VDD     14.73 mV        15.00 mV
+Hold buffers                                   2.13%           1.86%
+=============================================  ==============  ==============
 
 Release 1.3 (metal only)
 ------------------------
@@ -402,14 +421,15 @@ Release 1.3 adds bit ``[2]`` of ``live_ctrl`` (``suppress_new``, interface,
 Registers and Live stream) on release 1.2's layout. For the chip nothing
 else changes: ports, pins, pin order, outline, placement and every base
 layer stay as release 1.2 has them, and the change rewires spare cells on
-the routing layers. In trial m2 on run r24's database the masks that
-differ are Metal1 to Metal5 and Via1 to Via4, and TopMetal1 and TopMetal2
-are unchanged. The new bit takes nine spare flops (chains of 483 to 486
-registers) and 19 spare gates. Release 1.3 is **not signed off**: on metal
-alone it still breaks the antenna rule on five nets, has 14 shorts at spare
-pins and misses setup by 1.201 ns at the slow corner (trial m3, runs). Until it
-closes, the block you integrate is release 1.1, and a write of bit ``[2]`` has
-no effect.
+the routing layers. In trial m5 on run r28's signed-off database (release
+1.2) the masks that differ are Metal1 to Metal5 and Via1 to Via4, no cell
+moved, and TopMetal1 and TopMetal2 are unchanged. The new bit takes nine
+spare flops and 19 spare gates. Release 1.3 is **not signed off**: on metal
+alone it misses setup by 2.165 ns at the slow corner, leaves one Metal2
+short between a changed net and a spare tie net and one changed net over
+the antenna ratio (trial m5, runs). Until it closes, the block you
+integrate is release 1.2 (or release 1.1, without spare cells), and a
+write of bit ``[2]`` has no effect.
 
 Hand-off views
 --------------

@@ -353,3 +353,100 @@ What still fails: 3 changed nets over the antenna ratio on Metal4, 2
 shorts at release 1.2 cells of ``control``, and setup by 1.249 ns at the
 slow corner on the flow's extraction. No cell moved and no instance was
 added.
+
+Trial m5: the stage on release 1.2's signed-off database
+--------------------------------------------------------
+
+Trial m5 runs the stage of trial m4 (commits 078f183 and 54cb7b2, on main
+at 0d9fda2) on run r28's final database, the signed-off release 1.2, in a
+work folder of its own at four threads: the release 1.3 synthesis (``make
+-C $FLOW_HOME ... FLOW_VARIANT=release_1_3 synth``), the stage
+(``flow/metal_change.tcl``), ``do-6_report`` and ``do-gds``, 17:05 to 18:07
+UTC on 25 December. Sign-off ran on its results (``signoff run
+signoff/fac_slice.toml --out build/signoff/m5 -j 4``, with run r28's
+``6_final.odb`` as the frozen start), and ``make gds-compare`` against run
+r28's GDS. These are the first figures of the change on the base that
+release 1.3 will use; trials m2 to m4 ran on run r24's database, which was
+never signed off.
+
+.. image:: m5_change.png
+   :alt: Trial m5's changed nets highlighted over the live path and memory row E
+
+The picture (``make change-image``) shows the 96 changed nets, within
+(63.5, 331.5) to (943.0, 1218.3) um: the live path and dispatch west of
+the live memories, the spare clusters of ``bank6``, ``bank4``, ``lane0``
+and ``lane1`` above them.
+
+The stage left out 397 spares whose output lies under a held Metal2 wire,
+mapped the new logic onto 19 spare gates (3 a21oi, 5 inv, 1 mux2, 3 nand2,
+3 nand3, 2 nor2, 2 o21ai, in clusters ``dispatch_0``, ``bank6_0``,
+``bank6_1``, ``live_5`` and ``sweep_ctrl_31``) and nine spare flops 136.8 to
+583.5 um from the registers they join, and changed 84 nets (the stage reports 105 nets changed or added); its own comparison of the changed netlist with the
+new one matched at 20,199 endpoints. The wires of 60,426 unchanged nets were
+held. Routing passes left 2, then 4 violations on one changed net; the
+jumper repair left one net over the antenna ratio.
+
+Sign-off of trial m5::
+
+   PASS  frozen       8 of 8      placement, base layers, ports, pins, outline
+   PASS  equiv        6 of 6      the changed layout against the new RTL
+   PASS  drc          3 of 3
+   PASS  electrical, parasitics   (their pending rows, from run r25, fail
+                                   as empty and are removed)
+   OPEN  slack        76 of 78    setup -2.165 ns, slow corner, func and bist,
+                                  54 endpoints, -57.94 ns in all
+   OPEN  antenna      0 of 1      live/_0378_ on Metal4, ratio 453.66 of 200
+   OPEN  routing      4 of 6      1 Metal2 short, eco_live__0393 with
+                                  spare_bank6_1_tielo0_net at (524.64, 915.60) um
+   FAIL  lvs          9 of 10     the same short
+   FAIL  record       21 of 23    figures compared with runs/signoff.csv,
+                                  which holds release 1.2's (run r28)
+
+   SIGNOFF FAIL fac_slice (not signed off): 24 passed; failed: lvs,
+   parasitics, electrical, record; open: routing, antenna, slack
+
+``make gds-compare`` against run r28's GDS passed: 36 layers compared, the
+9 that differ are Metal1 to Metal5 and Via1 to Via4 (largest XOR area
+Metal3, 2,881 um2), 0 base layers, 0 cell instances moved, removed or added.
+
+Setup. The worst path runs from ``bank1/tag_repeat[0]`` to
+``live/tag_word[27]``::
+
+     2  195.2  1.230  1.161   3.796 ^ bank1/tag_repeat[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     1   89.9  0.730  1.011   7.427 ^ spare_live_5_nand30/Y (sg13g2_nand3_1)
+     1    5.9  0.181  0.281   7.708 v spare_bank6_0_nand21/Y (sg13g2_nand2_1)
+     2  167.7  2.142  1.714   9.422 ^ spare_bank6_0_a21oi0/Y (sg13g2_a21oi_1)
+                                  -2.165   slack (VIOLATED)
+
+(fanout, load in fF, slew and delay in ns, arrival in ns.) The base
+register now drives 195 fF, since its new load sits in a cluster hundreds of
+um away, and the 1x spares drive long wires between clusters (90 fF and
+168 fF). The miss is larger than trial m4's -1.249 ns (run r24's base, the
+flow's extraction); the cause of the difference was not analysed.
+
+Short. The changed net ``eco_live__0393`` (to ``live/_1627_/D``) crosses
+the tie net of ``spare_bank6_1_nand20/A`` on Metal2 beside that spare: the
+spare's input keeps its tie wire as a held wire. Why the router found no
+other track for the changed net there was not analysed.
+
+What keeps release 1.3 from closing on metal alone, and what the next spare
+placement would need:
+
+- Setup, three attempts missed (trials m2, m3 and m4: -1.687, -1.201 and
+  -1.249 ns on run r24's database) and trial m5 on the signed-off base
+  -2.165 ns: the live path's fan-in cone needs spares within about 100 um of
+  ``live/tag_word`` and of the bank tag registers, and spare drives of 2x or
+  more (or spare ``buf_4`` repeaters in each cluster), since at 1x each
+  inter-cluster wire costs 1 to 1.7 ns. Release 1.2's clusters are sized by
+  register count per region and placed 200 um apart at most; the live path
+  needs a denser mix of its own.
+- Antenna: a changed net on Metal4 that only a TopMetal1 jumper could
+  repair; spare antenna diodes in each cluster would let the change repair
+  it on metal.
+- Routing and LVS: one short at a spare's tie wire; spare tie wires that
+  can be cut and moved on metal, or a spare input left free of Metal2, would
+  give the router room.
+
+No cell moved and no instance was added. No closing run of release 1.3 was
+made: it would build run r28's base again (about 3 h) and carry the same
+stage, so it would meet the same misses.

@@ -9,64 +9,53 @@ run-length records and a merged history for unload. It is built flat in IHP
 SG13G2 at 120 MHz with 37,335 synthesized cells, two run extractors and 14
 two-port SRAMs.
 
-![Layout of run r22, routed and filled](runs/r22_final.png)
+![Layout of run r28, routed and filled](runs/r28_final.png)
 
-The design is **signed off** at commit 523ca18 by run r22: `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of that commit, in one make call
-at eight threads, gave SIGNOFF PASS (28 items passed), and every check of the
-project's own passed on the same database (runs/r22_clock_balance.rst).
-`signoff/pending` is empty. The release bars (`signoff run
-signoff/fac_slice.toml --release`, on run r22's build in the same clone,
-fast-forwarded to commit 5d15a43, which adds only documents and records)
-also gave SIGNOFF PASS, with 29 items, the record of runs/signoff.csv
-among them. This is release 1.1: the design of commit 523ca18 as run r22
-built it. Release 1.0 (commit e36a41f, run r21) was not signed off: its
-clock tree missed 3.0 ns and 0.6 ns.
+Release 1.2, the RTL of release 1.1 laid out again with spare cells in the
+base layers, is **signed off** at commit c4626ac by run r28: `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of that commit, placed beside a
+copy of the locked limits, in one make call at eight threads, gave SIGNOFF
+PASS (29 items passed, the lock check among them), and every check of the
+project's own passed on the same database (runs/r28_release_1_2.rst). Its
+final database has the checksum 659267387f36c0c9b8cd7ec4728d3244
+(`6_final.odb`). `make views` on run r28's build passed (24 steps, about 7 min),
+and the release bars (`signoff run signoff/fac_slice.toml --release`, on
+the same build in the same clone, fast-forwarded to commit 82673f6, which
+adds only documents and records) gave SIGNOFF PASS with 30 items, the record
+of runs/signoff.csv compared among them.
 
-Release 1.2, the same RTL laid out again with spare cells in the base
-layers, is **not signed off yet**. Its closing runs r23 (commit 67fc38b) and
-r24 (commit 8f1e877), each `make signoff SIGNOFF_ARGS=--record` from a clean
-clone beside the locked limits in one make call, gave SIGNOFF FAIL with 28
-items passed and electrical failed: three drivers over their capacitance
-limit in run r23, two in run r24 (`fanout40927/X` 317.3 fF and a collar
-flop's Q 304.1 fF, against 300 fF). Every check of the project's own passed
-in run r24. The net of `fanout40927/X` runs 584 um to an antenna diode that
-repair had left behind when it split the net, and run r24 holds 16 such
-diodes beyond 100 um. Commit bf48576 (branch `release-1.2`) gave repair 25%
-of capacitance margin and a third round. Its closing run r25 left one
-driver over (a register's Q, 316.9 fF), a spare tie net with partial
-parasitics and a clock gating check 0.152 ns short after its third round, so
-release 1.2 is still not signed off. Removing the stray
-diodes before repair (commit d08d1f4) crashed antenna repair in a trial and
-was reverted (runs/r24_release_1_2.rst, runs/r25_release_1_2.rst). The
-repair rounds then learned to buffer every driver over 85% of its
-capacitance limit on the round's own extraction and to give the pins that an
-open tie net's extraction leaves apart a tie cell of their own. Closing run
-r26 (commit 3bf8a0a, same setup) had 2 pins over and no open net after its
-second round, but that round's setup repair took the flow's setup to -0.133
-ns, and the third round's global route overflowed on one net, so detailed
-routing stopped with DRT-0352 and the run ended without a sign-off verdict
-(runs/r26_release_1_2.rst). Commit f6572b5 repairs setup after the first
-round only where the extraction misses it; no closing run has carried it,
-and in a trial of the repair stage alone its third round still broke setup
-(-0.585 ns on the clock gating check of run r25) through a buffer that design
-repair added on estimates in that round.
+Release 1.1 (commit 523ca18, run r22, no spare cells) was signed off before
+it, with its release bars passed. Release 1.0 (commit e36a41f, run r21) was
+not signed off: its clock tree missed 3.0 ns and 0.6 ns. Runs r23 to r26 on
+the spare-cell layout did not sign off (capacitance pins left by the repair
+rounds, then a third repair round that broke setup and routing); commits
+f6572b5 and 5cf8830 made the later repair rounds mend only what their own
+extraction shows, and run r28 carries them. Run r27, the same command on
+commit 5cf8830, was stopped in its first repair round because of stale
+pending rows.
+
 Release 1.2 builds from the base variant of the flow (`make finish`), whose
-four changed units are kept in `rtl/release_1_2`.
+four units that release 1.3 changed are kept as release 1.2 has them in
+`rtl/release_1_2`; `make change` checks the base against
+`flow/release_1_2.md5` (`make base-checksum`) before it starts, so a base
+that differs from run r28's is never changed.
 
 Release 1.3 adds bit `[2]` of `live_ctrl` (`suppress_new`) by a metal-only
 change on release 1.2's layout (`make change`, plan, Metal-only change). The
 specification, review, RTL, model, cases and bench are done, and the RTL is
-frozen again with it. The change **does not close on metal alone yet**. On
-run r24's database (trial m2) the frozen check, equivalence with the new
-RTL and the GDS comparison by layer pass, and no unchanged net is laid
-again, but three changed nets break the antenna rule, the router leaves 11
-shorts at five spare pins, and setup misses by 1.687 ns through spare gates
-in four clusters (runs/m1_metal_change.rst). Trial m3, with each group of
-new gates kept in the nearest clusters, missed setup by 1.201 ns. `make signoff` on this commit
-builds release 1.2's layout, then the change, and signs off the change; until
-release 1.2's checksum is committed it stops before the change, at `make
-base-checksum`.
+frozen again with it. The change **does not close on metal alone**. Trial
+m5 ran the stage of this branch on run r28's signed-off database and ran
+sign-off on it (runs/m1_metal_change.rst): the frozen check, equivalence with the new
+RTL, DRC and the GDS comparison by layer pass (only Metal1 to Metal5 and
+Via1 to Via4 differ, no cell moved), but setup misses by 2.165 ns at the
+slow corner (54 endpoints) through 1x spare gates in clusters away from
+the live path (the new flops sit 137 to 584 um from the registers they join), the router leaves one Metal2 short between a changed net and a spare tie net (so LVS fails on it too), and one changed net breaks the antenna rule on Metal4,
+where a jumper would need a layer above the change's ceiling. Trials m2 to m4
+on run r24's database missed setup by 1.687, 1.201 and 1.249 ns; three
+attempts at setup have missed, and what the next spare placement would need
+is in the run record. No closing run of release 1.3 has been made: `make
+signoff` on this commit builds release 1.2's layout, checks its checksum,
+then makes the change and signs it off.
 
 ## Targets and results
 
@@ -106,33 +95,40 @@ marked as estimates rest on placement or global-routing parasitics.
 | Shift simulation with delays | pass at both corners | pass | `make shift-sim` |
 | Four-state reset, RTL, synthesized and final netlist | no unknown control output, no unknown data word with its valid high | pass, final netlist of run r22 included (`rec_data` and `bulk_out_data` take no sample) | `make xcheck`, `make xcheck-netlist`, `make xcheck-final` |
 
-### Release 1.2 candidate, run r24
+### Release 1.2, run r28
 
-| Target | Limit | Run r24 (r23) | Source |
+| Target | Limit | Run r28 (release 1.1, run r22) | Source |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | FAIL: electrical, 2 capacitance pins over at the slow corner, 28 items passed (r23: 3 pins) | signoff |
-| Setup, every mode and corner | 0 | +0.248 ns (+0.134 ns) | signoff slack |
-| Hold, every mode and corner | 0 | +0.081 ns (+0.066 ns) | signoff slack |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.675 ns, 0.580 ns (2.679, 0.566) | `make check-clock-tree` |
-| Stagger | at least 2 ns | 2.443 ns fast, group 0 to 1 | `make stagger-routed` |
-| Chains | within 2% | 483 to 484 (0.21%) | `make check-chains` |
-| Hold buffers | under 10% | 1.91% (1.86%) | `make check-hold-area` |
-| Static drop, records-only sweep | 2% | 15.00 mV (1.39%, VDD) | `make check-ir` |
-| Shift simulation | pass at both corners | pass (r23: FAIL on the SDF of open spare outputs) | `make shift-sim` |
-| Four-state reset, final netlist | pass | pass (`rec_data` and `bulk_out_data` take no sample) | `make xcheck-final` |
-| Spare cells | 1% to 2% of cell area, a cluster near every register | 87 clusters, 1,479 cells, 1.71%, farthest register 200.5 um (r23) | `make spare-report` |
+| Sign-off | SIGNOFF PASS | PASS, 29 items (PASS, 28 items) | signoff |
+| Setup, every mode and corner | 0 | +0.234 ns (+0.060 ns) | signoff slack |
+| Hold, every mode and corner | 0 | +0.029 ns, capture, fast (+0.068 ns) | signoff slack |
+| Slew, capacitance, fanout | kit and memory limits | 0 pins over (0) | signoff electrical |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.684 ns, 0.586 ns (2.784, 0.553) | `make check-clock-tree` |
+| Largest tree spread before the balance | none (issue item) | 0.222 ns leaf, 0.156 ns gate (0.43 ns gate) | `make clock-segments` on the first round's extraction |
+| Stagger | at least 2 ns at each corner | 2.431 ns fast, group 0 to 1 (2.397 ns) | `make stagger-routed` |
+| Chains | within 2% | 483 to 484, 0.21% (same) | `make check-chains` |
+| Hold buffers | under 10% | 1.86% (2.13%) | `make check-hold-area` |
+| Static drop, records-only sweep | 2% at 1.25 times the power | 15.00 mV, 1.39%, VDD (14.73 mV, 1.36%) | `make check-ir` |
+| `scan_enable` window, shift simulation | met, pass at both corners | met, pass | `make check-scan-enable`, `make shift-sim` |
+| BIST on the final netlist, four-state reset | pass | pass; items without a sample not applicable | signoff gatesim, `make xcheck-final` |
+| Die area, starting utilization | 6,340,000 um2, 52% | 6,173,641 um2, 52.04% (same) | `make check-floorplan` |
+| Placer's worst slack | moves with placement | -1.996 to -2.066 ns (-24.5 ns, fixed) | flow log, GPL-0106 |
+| Largest repair legalization move | none (issue item) | round 1: 195.8 um, round 2: 12.8 um (round 1: 300.1 um) | flow log |
+| Spare cells | 1% to 2% of cell area, a cluster near every register | 87 clusters, 1,480 cells, 1.70%, farthest register 200.5 um | `make spare-report` |
 
-### Release 1.3 metal-only change, trial m2 on run r24's database
+### Release 1.3 metal-only change, trial m5 on run r28's database
 
-| Target | Limit | Trial m2 | Source |
+| Target | Limit | Trial m5 (trial m4, run r24's database) | Source |
 | --- | --- | --- | --- |
-| Base layers unchanged | frozen placement, base layers, ports, pins, outline | pass, 8 of 8 | signoff frozen |
-| GDS by layer | only metal and via layers differ | pass: Metal1 to Metal5 and Via1 to Via4 | `make gds-compare` |
-| Equivalence with the new RTL | proved | pass, 6 of 6 | signoff equiv |
-| Antenna | clean | 3 changed nets over | signoff antenna |
-| Routing | clean | 11 shorts at five spare pins | signoff routing |
-| Setup | 0 | -1.687 ns, 33 endpoints | signoff slack |
-| Spares used | | 9 flops, 19 gates; chains 483 to 486 | `make spare-report`, planner report |
+| Sign-off | SIGNOFF PASS | FAIL, 24 passed: lvs (the short below); electrical and parasitics failed only as pending rows with nothing under them (since removed), record on figures compared with release 1.2's; slack, antenna and routing open on their rows | signoff |
+| Base layers unchanged | frozen placement, base layers, ports, pins, outline | pass, 8 of 8 (not run) | signoff frozen |
+| GDS by layer | only metal and via layers differ | pass: Metal1 to Metal5 and Via1 to Via4, 0 cells moved (not run) | `make gds-compare` |
+| Equivalence with the new RTL | proved | pass, 6 of 6 (not run) | signoff equiv |
+| Setup, every mode and corner | 0 | -2.165 ns, 54 endpoints (-1.249 ns, 33, flow's extraction) | signoff slack |
+| Antenna | clean | 1 changed net over, live/_0378_ on Metal4 (3) | signoff antenna |
+| Routing | clean | 1 Metal2 short, eco_live__0393 with spare_bank6_1_tielo0_net at (524.64, 915.60) um, also an LVS short (2 shorts) | signoff routing |
+| Capacitance, parasitics | limits, complete | pass | signoff electrical, parasitics |
+| Spares used | | 9 flops, 19 gates, 84 nets changed (same) | planner report |
 
 ## Status
 
@@ -169,34 +165,22 @@ Closed:
   it, and the integration guide (`doc/integration.rst`).
 - The settings stamps of `flow/config.mk` no longer race between make calls.
 
-Open (release 1.1 is signed off; `signoff/pending` lists the bench finding
-below and the open items of releases 1.2 and 1.3 with their figures):
+Open (releases 1.1 and 1.2 are signed off; `signoff/pending` lists the
+bench finding below and the open items of release 1.3 with their figures):
 
-- Release 1.2 (spare cells): closing runs r23, r24 and r25 failed
-  sign-off's electrical check on capacitance pins (3, 2 and 1), run r25 also
-  its parasitics check on one spare tie net and setup by 0.152 ns. Run r26
-  (buffers on the extraction, tie split) stopped in its third repair round
-  with DRT-0352 after setup repair in the second round had broken setup
-  (-0.133 ns on the flow's extraction); commit f6572b5 answers the second
-  of these, not the overflow. `signoff/pending` lists each item with its
-  figure. `make views` and `signoff run --release` have not been run on a
-  release 1.2 build.
-- Release 1.3 (`suppress_new`, metal only): antenna, spare-pin shorts and
-  setup through scattered spares keep it from closing on metal alone (trials
-  m2 and m3, rows in `signoff/pending`). The spare clusters hold no antenna
-  diode, while release 1.2 relies on 1,049, and one flop each. No closing
-  run has been made, since release 1.2 is not signed off, and `make change`
-  stops at `make base-checksum` until it is (design review row 15).
+- Release 1.3 (`suppress_new`, metal only): setup through far 1x spares, one
+  antenna net on Metal4 and one Metal2 short (an LVS fault too) keep it from closing on metal
+  alone (trial m5 on run r28's database, rows in `signoff/pending`). The
+  spare clusters hold no antenna diode and one flop each. No closing run of
+  release 1.3 has been made.
 - Bench finding (`make bench-findings`, in `signoff/pending`): after a bank
   conflict leaves lane 1 one fail behind, a same-edge pair on one word on
   the next edge leaves in two tag words, where the interface gives one. The
   dispatch logic is release 1.2's. Not fixed.
-- ECO legalization still moves repair buffers that land on a memory up to
-  190 um in the first round and buffers in full rows up to 78 um (runs r23
-  and r24); the channel blockages, the cause of run r22's 300 um moves, are
-  removed before legalizing.
-- Repair legalization moved a buffer that repair put on a memory 274.5 um in
-  run r24's second round.
+- Release 1.2's repair legalization still moves buffers that repair put on
+  a memory up to 195.8 um and buffers in full rows up to 77.9 um in the
+  first round (run r28); timing and capacitance are met after the round's
+  own routing, so it cost no margin there.
 
 - One surviving mutant (bulk_tx `bist_mode`) cannot be seen at a port under
   legal stimulus (plan, Verification) and has no test; the mutants check
@@ -204,7 +188,7 @@ below and the open items of releases 1.2 and 1.3 with their figures):
 - The synthesized design is 1.25 times the planned size (plan, Size).
 - The clock balance runs in the first repair round only. With clusters kept
   within memory-row bands the largest tree spread before the balance fell
-  from 0.43 ns (run r22) to 0.226 ns (run r23), and the skew is set by the
+  from 0.43 ns (run r22) to 0.222 ns (run r28), and the skew is set by the
   balance's bound over the earliest memory pin, not by a tree.
 
 ## Documents
@@ -290,8 +274,13 @@ On run r22's database (`make views` in run r22's clone, after `make
 signoff` had ended) every view built and read back in 5 min 20 s at two
 threads. The models agree with the block within 0.043 ns (clock to output of
 `live_valid` at the slow corner, `build/views/lib/model_check.rpt`).
+On run r28's database (release 1.2, `make views` in run r28's clone after
+its `make signoff`) every view built and read back, 24 steps in about 7 min;
+the models agree with the block within 0.048 ns (clock to output of
+`live_valid` at the slow corner).
 
 Other targets: `make place` (through detailed placement), `make model`,
 `make cases` (regenerates `tests/cases`), `make signoff` (the whole run,
-2 h 20 min to 2 h 55 min at eight threads from an empty build; runs r20
-to r22).
+2 h 20 min to 2 h 55 min at eight threads from an empty build in runs r20
+to r22, 3 h 48 min for release 1.2's layout in run r28 with other work
+beside it; on this branch it also makes and signs off the change).
