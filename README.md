@@ -38,7 +38,9 @@ Release 1.2 builds from the base variant of the flow (`make finish`), whose
 four units that release 1.3 changed are kept as release 1.2 has them in
 `rtl/release_1_2`; `make change` checks the base against
 `flow/release_1_2.md5` (`make base-checksum`) before it starts, so a base
-that differs from run r28's is never changed.
+that differs from run r28's is never changed. Release 1.2 itself, with its own
+records, is rebuilt by `make signoff` on commit c4626ac (branch
+`release-1.2`), as run r28 did.
 
 Release 1.3 adds bit `[2]` of `live_ctrl` (`suppress_new`) by a metal-only
 change on release 1.2's layout (`make change`, plan, Metal-only change). The
@@ -164,6 +166,13 @@ Closed:
 - The hand-off views (`make views`), each read back by the tool that uses
   it, and the integration guide (`doc/integration.rst`).
 - The settings stamps of `flow/config.mk` no longer race between make calls.
+- Release 1.2 (spare cells in the base layers): 87 clusters, 1,480 cells,
+  1.70% of the standard-cell area, signed off by run r28 with its views and
+  release bars, with the seven items of its job closed or listed in the run
+  record (runs/r28_release_1_2.rst): tree spread 0.222 ns, setup +0.234 ns
+  with 0.178 ns of skew against the worst path, the placer's slack moving
+  with placement, the four-state reset on the final netlist; the repair
+  legalization's far moves stay open (below).
 
 Open (releases 1.1 and 1.2 are signed off; `signoff/pending` lists the
 bench finding below and the open items of release 1.3 with their figures):
