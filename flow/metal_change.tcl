@@ -186,11 +186,6 @@ dict for {name pins} $before {
   }
 }
 puts "Metal change: [llength $changed_nets] nets changed or added, $removed removed"
-set stream [open $::env(REPORTS_DIR)/6_0_metal_change_nets.txt w]
-foreach net $changed_nets {
-  puts $stream [$net getName]
-}
-close $stream
 
 # Route the changed nets globally
 # Global routing skips every net that has wires and keeps its guides, so only
@@ -248,15 +243,19 @@ for { set attempt 1 } { 1 } { incr attempt } {
   # spacing on held clock wires as the sign-off rule does (128 of them on
   # run r23's database), so only changed nets are routed again.
   set names {}
+  set ties {}
   set violations 0
   set held_only 0
   foreach item [lrange [split [string map [list "violation type:" "\x01"] $text] "\x01"] 1 end] {
     set sources [regexp -all -inline {net:\S+} $item]
     set changed_sources {}
+    set held_ties {}
     foreach source $sources {
       set name [string range $source 4 end]
       if { $name in $changed_names } {
         lappend changed_sources $name
+      } elseif { [string match spare_*_tielo*_net $name] } {
+        lappend held_ties $name
       }
     }
     if { [llength $changed_sources] == 0 } {
@@ -265,12 +264,27 @@ for { set attempt 1 } { 1 } { incr attempt } {
     }
     incr violations
     lappend names {*}$changed_sources
+    lappend ties {*}$held_ties
   }
   set names [lsort -unique $names]
+  set ties [lsort -unique $ties]
   puts "Metal change: pass $attempt left $violations routing violations on [llength $names] changed nets,\
     and $held_only between held wires alone"
   if { $violations == 0 || $attempt >= $::env(METAL_CHANGE_ROUTE_ATTEMPTS) } {
     break
+  }
+  # A held spare tie wire can lie over the only access of a spare output
+  # that the change uses: in trial m5 the tie net of four unused spares ran
+  # on Metal2 over the output pin of spare_bank6_1_o21ai0, and routing the
+  # changed net again could not clear the short. The tie net of a violation
+  # with a changed net is laid again with it; it joins only spare inputs and
+  # its tie cell, so this rewires metal only.
+  foreach name $ties {
+    set net [$block findNet $name]
+    lappend changed_nets $net
+    lappend changed_names $name
+    lappend names $name
+    puts "Metal change: held spare tie net $name laid again with the changed nets"
   }
   foreach name $names {
     set net [$block findNet $name]
@@ -373,6 +387,13 @@ if { [llength $antenna_names] > 0 } {
   puts "Metal change: after the jumper repair $violations routing violations on changed nets,\
     [llength $antenna_names] changed nets over the antenna ratio: [join $antenna_names { }]"
 }
+
+# List the changed nets, the tie nets laid again among them
+set stream [open $::env(REPORTS_DIR)/6_0_metal_change_nets.txt w]
+foreach net $changed_nets {
+  puts $stream [$net getName]
+}
+close $stream
 
 # Judge the routing
 set routed [design_is_routed -verbose]
