@@ -24,6 +24,10 @@ SEGMENT = WIDTH // SEGMENTS
 MASK = (1 << WIDTH) - 1
 MAX_FANOUT = 8
 LEAF_REACH = 60000
+# Repeaters on long changed nets, in database units (1,000 a micron)
+REPEAT_REACH = 150000
+BUFFER_REACH = 120000
+LOCAL_REACH = 40000
 SPARE_KINDS = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_nand3_1", "sg13g2_nor3_1", "sg13g2_inv_1",
                "sg13g2_buf_2", "sg13g2_mux2_1", "sg13g2_xor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1"]
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
@@ -1040,11 +1044,93 @@ def place_change(base, new, points, roots, inputs, mapped, register_inputs, adde
     plan["chain_length"] = chain_length
     plan["chain_start"] = {chain: sum(1 for kind, _ in members if kind == "register")
                            for chain, members in chains.items()}
+    insert_repeaters(base, plan, free, location)
     for net in list(plan["nets"]):
         if net.startswith("eco_") and net not in plan["create"]:
             plan["create"].append(net)
     plan["create"] = sorted(set(plan["create"]))
     return plan
+
+
+def insert_repeaters(base, plan, free, location):
+    """Give a long changed data net a spare buf_2 beside its driver.
+
+    Every spare gate is a 1x drive, and in trial m5 (run r28's database) the
+    worst path crossed three inter-cluster wires: a spare a21oi drove 168 fF
+    in 1.714 ns and left a 2.14 ns slew to the release 1.2 inverter behind
+    it. A changed net whose farthest load lies more than REPEAT_REACH from
+    its driver takes the nearest free spare buf_2 within BUFFER_REACH of the
+    driver and within a quarter of that distance, and the buffer takes over
+    every load beyond LOCAL_REACH. Clock,
+    reset and scan enable nets are left alone, and so are scan data pins,
+    which stay on the driver's net.
+    """
+    driver = {}
+    loads = defaultdict(set)
+    touched = sorted(plan["nets"])
+    for net in touched:
+        if net in base.driver:
+            driver[net] = base.driver[net]
+        loads[net].update(base.loads.get(net, []))
+    added = defaultdict(set)
+    for inst, pin, old, net in plan["moves"]:
+        loads[old].discard((inst, pin))
+        loads[net].add((inst, pin))
+        added[net].add((inst, pin))
+    for inst, pin, net in plan["connect"]:
+        if pin in ("X", "Y", "Q"):
+            driver[net] = (inst, pin)
+        else:
+            loads[net].add((inst, pin))
+            added[net].add((inst, pin))
+    plan["repeaters"] = []
+    plan["unrepeated"] = []
+    for net in touched:
+        source = driver.get(net)
+        if source is None or source[0] == "port":
+            continue
+        pins = loads[net]
+        if not pins or any(pin in ("CLK", "RESET_B", "SCE") or inst == "port" for inst, pin in pins):
+            continue
+        place = location(source[0])
+        reach = max(distance(location(inst), place) for inst, pin in pins)
+        if reach <= REPEAT_REACH:
+            continue
+        far = sorted((inst, pin) for inst, pin in pins
+                     if pin not in SHIFT_PINS and distance(location(inst), place) > LOCAL_REACH)
+        # A release 1.2 driver keeps its own loads, so its paths keep their timing
+        if not source[0].startswith("spare_"):
+            far = [load for load in far if load in added[net]]
+        options = [name for name in free["sg13g2_buf_2"]
+                   if distance(location(name), place) <= min(BUFFER_REACH, reach / 4)]
+        if not far or not options:
+            plan["unrepeated"].append({"net": net, "driver": source[0], "reach": reach})
+            continue
+        buffer = min(options, key=lambda name: (distance(location(name), place), name))
+        free["sg13g2_buf_2"].remove(buffer)
+        repeated = eco_name(buffer + "_x")
+        plan["connect"].append((buffer, "A", net))
+        plan["connect"].append((buffer, "X", repeated))
+        plan["nets"].add(repeated)
+        for inst, pin in far:
+            for index, (other, other_pin, other_net) in enumerate(plan["connect"]):
+                if other == inst and other_pin == pin and other_net == net:
+                    plan["connect"][index] = (inst, pin, repeated)
+                    break
+            else:
+                for index, (other, other_pin, old, other_net) in enumerate(plan["moves"]):
+                    if other == inst and other_pin == pin and other_net == net:
+                        plan["moves"][index] = (inst, pin, old, repeated)
+                        break
+                else:
+                    plan["moves"].append((inst, pin, net, repeated))
+        plan["repeaters"].append({"net": net, "driver": source[0], "buffer": buffer, "reach": reach,
+                                  "offset": distance(location(buffer), place), "loads": len(far)})
+        print(f"eco_diff: repeater {buffer} on {net} ({source[0]}), {distance(location(buffer), place) / 1000:.1f} um "
+              f"from the driver, {len(far)} loads up to {reach / 1000:.1f} um")
+    for entry in plan["unrepeated"]:
+        print(f"eco_diff: no free buf_2 within {BUFFER_REACH / 1000:.0f} um of {entry['driver']} for {entry['net']} "
+              f"({entry['reach'] / 1000:.1f} um)")
 
 
 def read_covered(path):
@@ -1128,6 +1214,13 @@ def write_report(plan, changed, points, added_registers, path):
         stream.write(f"\nSpare gates used: {len(plan['cells'])}\n")
         for cell in plan["cells"]:
             stream.write(f"  {cell['spare']} ({cell['type']}, {cell['distance'] / 1000:.1f} um from its ideal place)\n")
+        stream.write(f"\nRepeaters (spare buf_2 beside the driver of a long changed net): {len(plan['repeaters'])}\n")
+        for entry in plan["repeaters"]:
+            stream.write(f"  {entry['buffer']} on {entry['net']} from {entry['driver']}: {entry['offset'] / 1000:.1f} um "
+                         f"from the driver, {entry['loads']} loads, farthest {entry['reach'] / 1000:.1f} um\n")
+        for entry in plan["unrepeated"]:
+            stream.write(f"  none free near {entry['driver']} for {entry['net']} (farthest load "
+                         f"{entry['reach'] / 1000:.1f} um)\n")
         stream.write("\nScan chains\n")
         for entry in plan["chains"]:
             stream.write(f"  {entry['spare']} for {entry['register']}: chain {entry['chain']} after {entry['after']}, "
