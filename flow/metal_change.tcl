@@ -227,6 +227,24 @@ foreach net [$block getNets] {
 }
 puts "Metal change: wires of $held unchanged nets held"
 set changed_names [lmap net $changed_nets { $net getName }]
+# The router keeps its markers between calls in one process: each report
+# repeats every marker of the reports before it and then adds its own (in
+# trial m7 the three reports held 160, 318 and 476 markers, the second and
+# third starting with the whole text of the one before). Only the part after
+# the previous report's text is this pass's.
+set drc_previous ""
+proc drc_own_text { text } {
+  upvar drc_previous previous
+  set own $text
+  if { $previous != "" } {
+    if { [string first $previous $text] != 0 } {
+      utl::error FLW 961 "A routing report does not start with the report before it."
+    }
+    set own [string range $text [string length $previous] end]
+  }
+  set previous $text
+  return $own
+}
 for { set attempt 1 } { 1 } { incr attempt } {
   set drc_report $::env(REPORTS_DIR)/6_0_metal_change_drc_$attempt.rpt
   file delete $drc_report
@@ -236,7 +254,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
     utl::error FLW 967 "Detailed routing wrote no report at $drc_report."
   }
   set stream [open $drc_report]
-  set text [read $stream]
+  set text [drc_own_text [read $stream]]
   close $stream
   # Count violations by the nets in them. One between held wires alone is
   # not the change's, and the router does not see double-width rule
@@ -371,7 +389,7 @@ if { [llength $antenna_names] > 0 } {
     utl::error FLW 962 "Detailed routing wrote no report at $drc_report."
   }
   set stream [open $drc_report]
-  set text [read $stream]
+  set text [drc_own_text [read $stream]]
   close $stream
   set violations 0
   foreach item [lrange [split [string map [list "violation type:" "\x01"] $text] "\x01"] 1 end] {
