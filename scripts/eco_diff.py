@@ -775,22 +775,6 @@ def place_change(base, new, points, roots, inputs, mapped, register_inputs, adde
         loads = [location(load[0]) for load in base.loads.get(net, []) if load[0] != "port"]
         return centroid(loads)
 
-    # The point of a release 1.2 net nearest a place: its driver or a load.
-    # A new load beside a wire that the net already lays costs little wire,
-    # while in trial m7 the worst path crossed 987 um from live/_1621_ to
-    # live/_1627_ through gates placed half-way, though live/_0378_ already
-    # reached live/_1622_ beside live/_1627_.
-    def reach_place(net, place):
-        if place is None:
-            return net_place(net)
-        points = [location(pin[0]) for pin in base.loads.get(net, []) if pin[0] != "port"]
-        driver = base.driver.get(net)
-        if driver and driver[0] != "port":
-            points.append(location(driver[0]))
-        if not points:
-            return None
-        return min(points, key=lambda point: distance(point, place))
-
     # Leave out spares whose output lies under a held Metal2 wire. The router
     # cannot move that wire, and on run r24's database (trial m3) it shorted
     # to it at eight such outputs.
@@ -856,7 +840,7 @@ def place_change(base, new, points, roots, inputs, mapped, register_inputs, adde
         for pin, (kind, net) in cell["pins"].items():
             if pin in ("X", "Y") and kind == "net":
                 outputs[net] = index
-    for _ in range(5):
+    for _ in range(3):
         for index, cell in enumerate(mapped):
             places = []
             for pin, (kind, net) in cell["pins"].items():
@@ -871,7 +855,7 @@ def place_change(base, new, points, roots, inputs, mapped, register_inputs, adde
                 elif net in known:
                     places.append(known[net])
                 elif net in inputs:
-                    places.append(centroid([reach_place(n, cell_of.get(index)) for n in inputs[net][1]]))
+                    places.append(centroid([net_place(n) for n in inputs[net][1]]))
                 elif net in outputs and outputs[net] in cell_of:
                     places.append(cell_of[outputs[net]])
             cell_of[index] = centroid(places)
@@ -933,7 +917,7 @@ def place_change(base, new, points, roots, inputs, mapped, register_inputs, adde
         if kind == "register":
             return eco_name(flop_of[value] + "_q")
         options = [option for option in value if load_count.get(option, 0) < MAX_FANOUT] or value
-        return min(options, key=lambda option: distance(reach_place(option, place) or place, place))
+        return min(options, key=lambda option: distance(net_place(option) or place, place))
 
     def resolve(pin_value, place):
         kind, net = pin_value
