@@ -421,15 +421,21 @@ Release 1.3 adds bit ``[2]`` of ``live_ctrl`` (``suppress_new``, interface,
 Registers and Live stream) on release 1.2's layout. For the chip nothing
 else changes: ports, pins, pin order, outline, placement and every base
 layer stay as release 1.2 has them, and the change rewires spare cells on
-the routing layers. In trial m5 on run r28's signed-off database (release
-1.2) the masks that differ are Metal1 to Metal5 and Via1 to Via4, no cell
-moved, and TopMetal1 and TopMetal2 are unchanged. The new bit takes nine
-spare flops and 19 spare gates. Release 1.3 is **not signed off**: on metal
-alone it misses setup by 2.165 ns at the slow corner, leaves one Metal2
-short between a changed net and a spare tie net and one changed net over
-the antenna ratio (trial m5, runs). Until it closes, the block you
-integrate is release 1.2 (or release 1.1, without spare cells), and a
-write of bit ``[2]`` has no effect.
+the routing layers. The masks that differ are Metal1 to Metal5 and Via1 to
+Via4; TopMetal1, TopMetal2 and their vias are unchanged, and no cell moved
+(trial m7 and run r29, each against run r28's GDS). The new bit takes nine
+spare flops, 19 spare gates and, in trial m7's stage, 12 spare buffers as
+repeaters.
+
+Release 1.3 is **not signed off**. The closing run r29 (``make signoff``
+from a clean clone of commit a748de3) built release 1.2's layout again
+with run r28's checksum and made the change with trial m5's stage, which
+misses setup by 2.165 ns and leaves a short. The later stage of trial m7 (on
+run r28's database, not yet in a closing run) misses setup by 0.288 ns at
+the slow corner on 15 endpoints and leaves two changed nets over the
+antenna ratio on Metal4. Its routing, LVS and DRC are clean (runs, trials
+m5 to m9). Until release 1.3 closes, integrate release 1.2 (or release 1.1,
+which has no spare cells). There a write of bit ``[2]`` has no effect.
 
 Hand-off views
 --------------

@@ -426,8 +426,16 @@ flow's extraction); the cause of the difference was not analysed.
 
 Short. The changed net ``eco_live__0393`` (to ``live/_1627_/D``) crosses
 the tie net of ``spare_bank6_1_nand20/A`` on Metal2 beside that spare: the
-spare's input keeps its tie wire as a held wire. Why the router found no
-other track for the changed net there was not analysed.
+spare's input keeps its tie wire as a held wire. The cause, found after
+this trial (trial m6 below): the tie net ``spare_bank6_1_tielo0_net`` of
+four unused spares runs on Metal2 at x = 524.64 um from its tie cell down
+through the row of ``spare_bank6_1_o21ai0`` and over that spare's output pin
+(Metal1, 524.59 to 524.81 um), which the change uses. The cover scan leaves
+tie nets out, on the assumption that a change lays again the tie net of
+every spare it uses, which holds only for the spare's own tie net. The
+stage's count of 4 violations after its second pass repeated the first
+pass's two markers (see trial m7): the router keeps its markers between
+calls.
 
 What keeps release 1.3 from closing on metal alone, and what the next spare
 placement would need:
@@ -450,3 +458,166 @@ placement would need:
 No cell moved and no instance was added. No closing run of release 1.3 was
 made: it would build run r28's base again (about 3 h) and carry the same
 stage, so it would meet the same misses.
+
+Trials m6 to m8: tie nets laid again, repeaters, and a placement that failed
+--------------------------------------------------------------------------
+
+Trials m6, m7 and m8 run the stage on run r28's final database (the
+signed-off release 1.2, checksum 659267387f36c0c9b8cd7ec4728d3244) in
+work folders of their own at four threads, as trial m5 did (release 1.3
+synthesis, ``flow/metal_change.tcl``, ``do-6_report``, ``do-gds``), on 25
+December. Sign-off ran on trials m7 and m8 (``signoff run
+signoff/fac_slice.toml --out build/signoff/mN -j 4``, run r28's
+``6_final.odb`` as the frozen start), and ``make gds-compare`` against run
+r28's GDS.
+
+- **Trial m6** (commit b1c2a63): when a routing pass leaves a changed net in
+  a violation with a held spare tie net, the tie net loses its wire and is
+  routed with the changed nets. It joins only spare inputs and its tie cell,
+  so this rewires metal only. The second pass laid
+  ``spare_bank6_1_tielo0_net`` again away from the output of
+  ``spare_bank6_1_o21ai0`` (its Metal2 now ends at y = 920.1 um, above that
+  spare's row). The stage still counted the short, and the cause was found
+  in trial m7's reports. Trial m6 was stopped in its jumper pass, because
+  trial m7 carries the same change; it has no sign-off.
+- **Trial m7** (commit 90b313e): the planner also gives each long changed
+  data net a spare ``sg13g2_buf_2`` beside its driver
+  (``insert_repeaters`` in ``scripts/eco_diff.py``). A net qualifies when its
+  farthest load lies over 150 um from the driver. It takes the nearest free
+  buffer within 120 um and within a quarter of that distance, and the
+  buffer drives every load beyond 40 um. A release 1.2 driver keeps its own
+  loads, and the buffer takes only the loads that the change adds. Clock,
+  reset and scan enable nets are left alone. Twelve buffers were placed, and
+  25 long nets found no free buffer near their driver. The changed netlist
+  still matched the new one at all 20,199 endpoints.
+- **Trial m8** (commit f710814): a new gate's place counts each release 1.2
+  input net at its point nearest the gate (driver or load), not at its
+  driver. The idea came from trial m7's worst path, which crossed 987 um
+  from ``live/_1621_`` to ``live/_1627_`` through gates placed half-way,
+  though ``live/_0378_`` already reaches ``live/_1622_`` beside
+  ``live/_1627_``. Commit 930e088 reverts it (below).
+
+Router markers. The three routing reports of trial m7 held 160, 318 and 476
+markers, and each began with the whole text of the one before. The router
+keeps its markers between calls in one process, so the stage had counted
+pass 1's short again after pass 2 and after the jumper pass, both in trial
+m5 (its "4" after pass 2) and in trial m6. Commit c768357 makes the stage
+read only the part of each report after the previous one. It stops if a
+report does not begin with the previous report's text; an in-process test
+showed it stopping on a report that differs. Read that way, pass 2 of
+trials m6 and m7 and the jumper pass of trial m7 left 0 markers on changed
+nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check
+     - Trial m5
+     - Trial m7
+     - Trial m8
+   * - Sign-off frozen, equiv
+     - pass, pass
+     - pass (8 of 8), pass (6 of 6)
+     - pass, pass
+   * - ``make gds-compare``
+     - pass
+     - pass: Metal1 to Metal5 and Via1 to Via4, 0 base layers, 0 cells
+       moved; largest XOR Metal3 3,096.7 um2, Metal2 2,325.2 um2
+     - pass: the same nine layers
+   * - Setup, slow corner, func and bist
+     - -2.165 ns, 54 endpoints, -57.94 ns in all
+     - **-0.288 ns**, 15 endpoints, -2.725 ns in all
+     - -0.562 ns, 33 endpoints, -9.415 ns in all
+   * - Hold, every mode and corner
+     - met
+     - +0.043 ns
+     - not read
+   * - Routing (sign-off)
+     - 1 Metal2 short
+     - **0 faults**
+     - 0 faults
+   * - LVS
+     - the same short
+     - **pass** (10 of 11 items, the 11th the stale pending row)
+     - not run (stopped)
+   * - Antenna
+     - 1 net (``live/_0378_``, 453.66)
+     - 2 nets: ``live/_0382_`` on Metal4 at ``live/_1626_/A`` (386.10),
+       ``eco_spare_live_4_buf0_x`` on Metal4 at ``spare_bank4_0_flop0/D``
+       (261.88)
+     - 2 nets, the same (378.31, 262.35)
+   * - DRC, electrical, parasitics, gatesim, IR, power, mutants, coverage
+     - pass
+     - pass (gatesim 24 of 24, DRC 3 of 3)
+     - electrical and parasitics pass; DRC, LVS, gatesim, mutants not run
+       (sign-off stopped after the slack check)
+   * - Sign-off verdict
+     - FAIL, 24 passed
+     - FAIL, 26 passed; failed: routing and lvs only as pending rows with
+       nothing under them (the rows are now removed), record (setup slack
+       and excepted endpoints against release 1.2's figures); open:
+       antenna, slack
+     - stopped
+
+Trial m7's worst path (slow corner, func; fanout, load in fF, slew and
+delay in ns, arrival in ns; clock tree left out)::
+
+     2  101.3  0.529  0.711   3.319 v bank1/tag_repeat[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     1  236.2  1.488  1.185   4.849 ^ live/place35477/X (sg13g2_buf_1)
+     3  388.3  1.232  1.418   6.267 ^ live/_1621_/X (sg13g2_and2_2)
+     1   43.5  0.182  0.574   6.841 ^ spare_sweep_ctrl_4_buf0/X (sg13g2_buf_2)
+     1   26.1  0.461  0.432   7.273 v spare_sweep_ctrl_31_nand30/Y (sg13g2_nand3_1)
+     1    3.3  0.207  0.164   7.438 ^ spare_bank6_1_o21ai0/Y (sg13g2_o21ai_1)
+     1   99.9  0.325  0.404   7.841 ^ spare_bank6_1_buf0/X (sg13g2_buf_2)
+     1   39.4  0.358  0.293   8.134 v live/_1627_/Y (sg13g2_nor4_2)
+     ...
+                                      10.409   data arrival time
+                                      10.121   data required time
+                                      -0.288   slack (VIOLATED)
+
+All five of the worst paths listed start at ``bank1/tag_repeat[1]`` and
+pass ``live/_1621_``. That release 1.2 cell drives the 1,932 um net
+``live/_0378_`` (1,829 um in release 1.2) and takes 1.42 ns. The new
+logic from its output to ``live/_1627_`` takes 1.57 ns in four cells, two
+of them repeaters. The repeater on ``live/_0378_`` costs 0.574 ns, because
+its input slew is 1.23 ns. Trial m7's worst slack is 1.877 ns better than
+trial m5's. The repeaters are the change between the two trials that
+touches timing; the tie net laid again touches one net.
+
+.. image:: m7_change.png
+   :alt: Trial m7's changed nets highlighted over the live path and memory row E
+
+The picture (``make change-image`` on trial m7's final database) shows the
+111 changed nets that hold wires, within (63.5, 282.4) to (943.0, 1218.3)
+um.
+
+Trial m8 missed by more: its worst path runs from the same register, and
+the repeater on ``live/_0378_`` now drives 91 fF, to ``spare_dispatch_1``,
+in 0.692 ns. The second cone's gates sit in ``dispatch_1`` and
+``bank6_0``, and one more repeater hop (``spare_dispatch_1_buf0``) was
+added. The nearest free clusters of the kinds still lie 240 to 610 um
+from the places that the new rule asks for. Commit 930e088 therefore
+restores trial m7's planner. The stage on main is trial m7's with the
+marker count of commit c768357. The count changes what the stage reports,
+not what it routes, since both routing passes run in any case
+(``METAL_CHANGE_ROUTE_ATTEMPTS = 2``). Trial m9 is that stage (commit
+930e088) on the same database; its result is given below.
+
+What keeps release 1.3 from closing on metal alone after trial m7:
+
+- Setup by 0.288 ns on 15 endpoints, all through ``live/_1621_`` and the
+  spare gates between it and ``live/_1627_``. Setup has now missed in
+  trials m2, m3 and m4 (run r24's database) and m5, m7 and m8 (run r28's).
+  What is left is the delay of 1x gates and
+  buffers placed in clusters away from the live path. Spares within about
+  100 um of ``live/_1621_`` and ``live/_1627_``, or 2x and 4x drives in the
+  clusters, are what the next spare placement needs.
+- Antenna on two changed nets, both on Metal4. ``live/_0382_`` is a
+  release 1.2 net of about 1,900 um that the change lays again as a whole
+  when it gains a load. ``eco_spare_live_4_buf0_x`` runs 1,038 um from a
+  repeater to a spare flop. A jumper for a Metal4 fault needs TopMetal1,
+  above the change's ceiling. A repeater half-way along the flop-to-flop
+  net, or antenna diodes among the spares, are the measures not yet tried.
+  Letting the change use TopMetal1 and TopVia1 would add two masks to the
+  change, and it was not tried.

@@ -10,13 +10,13 @@ fac_slice,bench_unload_start_ns,34998
 fac_slice,cell_area_um2,1.0539e+06
 fac_slice,core_area_um2,5.5855e+06
 fac_slice,die_area_um2,6.17364e+06
-fac_slice,excepted_endpoints,32410
+fac_slice,excepted_endpoints,32450
 fac_slice,exceptions,22
-fac_slice,hold_slack_ns,0.029084
+fac_slice,hold_slack_ns,0.042634
 fac_slice,max_delays_ns,8.333
 fac_slice,period_ns,8.333
-fac_slice,power_mw,81.1933
-fac_slice,setup_slack_ns,0.233936
-fac_slice,synth_cells,37321
-fac_slice,timed_endpoints,37703
-fac_slice,wire_length_um,5.06911e+06
+fac_slice,power_mw,81.2164
+fac_slice,setup_slack_ns,-2.16478
+fac_slice,synth_cells,37266
+fac_slice,timed_endpoints,37743
+fac_slice,wire_length_um,5.08394e+06

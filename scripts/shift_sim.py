@@ -211,6 +211,23 @@ class Netlist:
                         module.append(f"  wire {wire};")
                         module.append(f"  shift_late #({delay:.4f}) {alias}_{pin}_delay (.a({pins[pin]}), .y({wire}));")
                         pins[pin] = wire
+                # Icarus Verilog cannot annotate the module path of an input
+                # that shares its net with another input of the same cell
+                # ("Unable to match ModPath B -> Y"; run r29, release 1.3,
+                # where spare NOR2s stand in as inverters with joined inputs),
+                # so each repeated input gets a wire of its own, joined to the
+                # net by a zero-delay assign.
+                seen = set()
+                for pin in list(pins):
+                    local = pins[pin]
+                    if not local or pin in outputs.get(instance["cell"], ()):
+                        continue
+                    if local in seen:
+                        wire = f"{alias}_{pin}_joined"
+                        module.append(f"  wire {wire};")
+                        module.append(f"  assign {wire} = {local};")
+                        pins[pin] = wire
+                    seen.add(local)
                 connections = ", ".join(f".{pin}({local})" for pin, local in pins.items())
                 module.append(f"  {instance['cell']} {alias} ({connections});")
             module.append("endmodule\n")

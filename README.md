@@ -45,19 +45,42 @@ records, is rebuilt by `make signoff` on commit c4626ac (branch
 Release 1.3 adds bit `[2]` of `live_ctrl` (`suppress_new`) by a metal-only
 change on release 1.2's layout (`make change`, plan, Metal-only change). The
 specification, review, RTL, model, cases and bench are done, and the RTL is
-frozen again with it. The change **does not close on metal alone**. Trial
-m5 ran the stage of this branch on run r28's signed-off database and ran
-sign-off on it (runs/m1_metal_change.rst): the frozen check, equivalence with the new
-RTL, DRC and the GDS comparison by layer pass (only Metal1 to Metal5 and
-Via1 to Via4 differ, no cell moved), but setup misses by 2.165 ns at the
-slow corner (54 endpoints) through 1x spare gates in clusters away from
-the live path (the new flops sit 137 to 584 um from the registers they join), the router leaves one Metal2 short between a changed net and a spare tie net (so LVS fails on it too), and one changed net breaks the antenna rule on Metal4,
-where a jumper would need a layer above the change's ceiling. Trials m2 to m4
-on run r24's database missed setup by 1.687, 1.201 and 1.249 ns; three
-attempts at setup have missed, and what the next spare placement would need
-is in the run record. No closing run of release 1.3 has been made: `make
-signoff` on this commit builds release 1.2's layout, checks its checksum,
-then makes the change and signs it off.
+frozen again with it. The change **does not close on metal alone**.
+
+- Closing run r29 (runs/r29_release_1_3.rst) ran `make signoff
+  SIGNOFF_ARGS=--record` from a clean clone of commit a748de3, beside a copy
+  of the locked limits, in one make call at eight threads, 3 h 38 min. It
+  rebuilt release 1.2 bit for bit (every stage database equal to run r28's,
+  base checksum passed), then made the change with that commit's stage
+  (trial m5's).
+  - Sign-off gave SIGNOFF OPEN with 26 checks passed, frozen, equivalence
+    with the new RTL and DRC among them. Open: setup -2.165 ns at the slow
+    corner, one Metal2 short (an LVS fault too) and one antenna net on
+    Metal4.
+  - The GDS comparison passed: only Metal1 to Metal5 and Via1 to Via4
+    differ, and no cell moved.
+  - Every check of the project's own passed but the shift simulation, which
+    could not annotate three spare NOR2s used as inverters. Both inputs of
+    each sit on one net, which Icarus Verilog cannot annotate. The check's
+    netlist now gives a repeated input a wire of its own. Rerun with that
+    fix on run r29's database after the run, outside make, it passed at
+    both corners.
+- After run r29, the stage on main changed, in trials on run r28's
+  database (runs/m1_metal_change.rst, trials m6 to m9):
+  - A held spare tie net that shorts a changed net is laid again.
+  - Long changed nets get spare `buf_2` repeaters.
+  - The stage counts only each routing pass's own markers, since the
+    router repeats the earlier reports' markers.
+  - Trial m7 with this stage: routing, LVS, DRC, frozen, equivalence, gate
+    simulation and the GDS comparison pass. Setup misses by 0.288 ns on 15
+    endpoints, all through the release 1.2 cell `live/_1621_` and four 1x
+    spare cells. Two changed nets are over the antenna ratio on Metal4.
+  - Trial m8 (gates placed by each input net's nearest point) was worse,
+    -0.562 ns, and was reverted.
+  - No closing run of main's current stage has been made.
+- Setup has missed in six trials (m2 to m5, m7, m8). What the next spare
+  placement needs (spares near the live path, 2x and 4x drives, antenna
+  diodes) is in the run record.
 
 ## Targets and results
 
@@ -118,19 +141,27 @@ marked as estimates rest on placement or global-routing parasitics.
 | Largest repair legalization move | none (issue item) | round 1: 195.8 um, round 2: 12.8 um (round 1: 300.1 um) | flow log |
 | Spare cells | 1% to 2% of cell area, a cluster near every register | 87 clusters, 1,480 cells, 1.70%, farthest register 200.5 um | `make spare-report` |
 
-### Release 1.3 metal-only change, trial m5 on run r28's database
+### Release 1.3 metal-only change: closing run r29 and trial m7
 
-| Target | Limit | Trial m5 (trial m4, run r24's database) | Source |
-| --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | FAIL, 24 passed: lvs (the short below); electrical and parasitics failed only as pending rows with nothing under them (since removed), record on figures compared with release 1.2's; slack, antenna and routing open on their rows | signoff |
-| Base layers unchanged | frozen placement, base layers, ports, pins, outline | pass, 8 of 8 (not run) | signoff frozen |
-| GDS by layer | only metal and via layers differ | pass: Metal1 to Metal5 and Via1 to Via4, 0 cells moved (not run) | `make gds-compare` |
-| Equivalence with the new RTL | proved | pass, 6 of 6 (not run) | signoff equiv |
-| Setup, every mode and corner | 0 | -2.165 ns, 54 endpoints (-1.249 ns, 33, flow's extraction) | signoff slack |
-| Antenna | clean | 1 changed net over, live/_0378_ on Metal4 (3) | signoff antenna |
-| Routing | clean | 1 Metal2 short, eco_live__0393 with spare_bank6_1_tielo0_net at (524.64, 915.60) um, also an LVS short (2 shorts) | signoff routing |
-| Capacitance, parasitics | limits, complete | pass | signoff electrical, parasitics |
-| Spares used | | 9 flops, 19 gates, 84 nets changed (same) | planner report |
+Run r29 is the closing run (commit a748de3, trial m5's stage, database equal
+to trial m5's). Trial m7 ran the later stage (commit 90b313e) on run r28's
+database. It is a trial and not a closing run.
+
+| Target | Limit | Run r29 | Trial m7 | Source |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | OPEN, 26 passed; open: slack, antenna, routing, lvs | FAIL, 26 passed; routing and lvs failed only as pending rows with nothing under them (since removed), record against release 1.2's figures; open: slack, antenna | signoff |
+| Release 1.2 rebuilt | base checksum | pass, every stage equal to run r28's | (run r28's database) | `make base-checksum` |
+| Base layers unchanged | frozen placement, base layers, ports, pins, outline | pass, 8 of 8 | pass, 8 of 8 | signoff frozen |
+| GDS by layer | only metal and via layers differ | pass: Metal1 to Metal5, Via1 to Via4, 0 cells moved | pass, the same nine layers | `make gds-compare` |
+| Equivalence with the new RTL | proved | pass, 6 of 6 | pass, 6 of 6 | signoff equiv |
+| Setup, every mode and corner | 0 | -2.165 ns, 54 endpoints | -0.288 ns, 15 endpoints | signoff slack |
+| Hold, every mode and corner | 0 | +0.043 ns | +0.043 ns | signoff slack |
+| Antenna | clean | 1 net, live/_0378_ on Metal4 | 2 nets, live/_0382_ and eco_spare_live_4_buf0_x on Metal4 | signoff antenna |
+| Routing, LVS | clean | 1 Metal2 short (eco_live__0393 with spare_bank6_1_tielo0_net), also in LVS | clean, clean | signoff routing, lvs |
+| DRC, capacitance, parasitics, BIST on the final netlist | pass | pass | pass | signoff drc, electrical, parasitics, gatesim |
+| Shift simulation | pass at both corners | fail: 3 joined-input cells not annotated (the check's fault); with the fix, rerun after the run: pass at both corners | not run | `make shift-sim` |
+| Other own checks (chains, hold area, reset, drop, tree, stagger, `scan_enable`) | as release 1.2 | pass: chains 483 to 486, hold buffers 1.86%, drop 15.00 mV, insertion 2.665 ns, skew 0.581 ns, stagger 2.433 ns fast | not run | `make signoff` |
+| Spares used | | 9 flops, 19 gates | 9 flops, 19 gates, 12 buffers | planner report |
 
 ## Status
 
@@ -177,11 +208,12 @@ Closed:
 Open (releases 1.1 and 1.2 are signed off; `signoff/pending` lists the
 bench finding below and the open items of release 1.3 with their figures):
 
-- Release 1.3 (`suppress_new`, metal only): setup through far 1x spares, one
-  antenna net on Metal4 and one Metal2 short (an LVS fault too) keep it from closing on metal
-  alone (trial m5 on run r28's database, rows in `signoff/pending`). The
-  spare clusters hold no antenna diode and one flop each. No closing run of
-  release 1.3 has been made.
+- Release 1.3 (`suppress_new`, metal only): the closing run r29 (commit
+  a748de3) is not signed off (setup -2.165 ns, one short, one antenna net).
+  The later stage of trial m7 leaves setup -0.288 ns through far 1x spares
+  and two antenna nets on Metal4 (rows in `signoff/pending`), and has no
+  closing run yet. The spare clusters hold no antenna diode and one flop
+  each.
 - Bench finding (`make bench-findings`, in `signoff/pending`): after a bank
   conflict leaves lane 1 one fail behind, a same-edge pair on one word on
   the next edge leaves in two tag words, where the interface gives one. The
@@ -236,8 +268,8 @@ final netlist.
 `make change` builds release 1.2's layout (the base variant, from
 `rtl/release_1_2` and the unchanged units), checks that its final database
 has the checksum of release 1.2's signed-off database (`make base-checksum`,
-against `flow/release_1_2.md5`, which is not written until release 1.2 signs
-off, so the target stops there for now), synthesizes the current RTL in
+against `flow/release_1_2.md5`, run r28's checksum; run r29 passed it),
+synthesizes the current RTL in
 the `release_1_3` variant and makes the metal-only change on release 1.2's
 final database, then its final report and GDS. `make gds-compare
 GDS_REF=... GDS_NEW=...` compares two GDS files layer by layer and fails on
