@@ -79,7 +79,11 @@ change: finish
 	$(ORFS_CHANGE) synth
 	$(MAKE) --no-print-directory $(CHANGE_RESULTS)/6_final.gds
 
-$(CHANGE_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(CHANGE_RESULTS)/1_synth.odb \
+# The base's GDS is not a prerequisite: ORFS's finish copies it again on every
+# call, and in run r29 that made make views lay the change again (about 45
+# min) after make signoff. The change reads only the base's database, whose
+# checksum make change checks first.
+$(CHANGE_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(CHANGE_RESULTS)/1_synth.odb \
   flow/metal_change.tcl flow/netlist_dump.tcl scripts/eco_diff.py
 	$(ORFS_CHANGE) run RUN_SCRIPT=$(CURDIR)/flow/metal_change.tcl RUN_LOG_NAME_STEM=6_0_metal_change \
 	  BASE_RESULTS=$(RESULTS) NEW_NETLIST_ODB=$(CHANGE_RESULTS)/1_synth.odb PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow
