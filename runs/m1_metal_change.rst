@@ -459,7 +459,7 @@ No cell moved and no instance was added. No closing run of release 1.3 was
 made: it would build run r28's base again (about 3 h) and carry the same
 stage, so it would meet the same misses.
 
-Trials m6 to m8: tie nets laid again, repeaters, and a placement that failed
+Trials m6 to m9: tie nets laid again, repeaters, and a placement that failed
 --------------------------------------------------------------------------
 
 Trials m6, m7 and m8 run the stage on run r28's final database (the
@@ -601,8 +601,14 @@ from the places that the new rule asks for. Commit 930e088 therefore
 restores trial m7's planner. The stage on main is trial m7's with the
 marker count of commit c768357. The count changes what the stage reports,
 not what it routes, since both routing passes run in any case
-(``METAL_CHANGE_ROUTE_ATTEMPTS = 2``). Trial m9 is that stage (commit
-930e088) on the same database; its result is given below.
+(``METAL_CHANGE_ROUTE_ATTEMPTS = 2``). Trial m9 ran that stage (commit
+930e088) on the same database at four threads. Its ``6_final.odb`` is the
+same file as trial m7's (b5746a8371c45bb4f95e72f008e65594), and ``make
+gds-compare`` between the two GDS files finds no layer that differs. Now its
+log reads "pass 1 left 2 routing violations on 1 changed nets", then "pass 2
+left 0", then "after the jumper repair 0 routing violations on changed
+nets, 2 changed nets over the antenna ratio". Trial m7's sign-off figures
+therefore hold for main's stage. Sign-off was not run on trial m9 itself.
 
 What keeps release 1.3 from closing on metal alone after trial m7:
 

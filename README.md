@@ -77,7 +77,10 @@ frozen again with it. The change **does not close on metal alone**.
     spare cells. Two changed nets are over the antenna ratio on Metal4.
   - Trial m8 (gates placed by each input net's nearest point) was worse,
     -0.562 ns, and was reverted.
-  - No closing run of main's current stage has been made.
+  - Trial m9 ran main's current stage (commit 930e088) on the same
+    database. Its final database is the same file as trial m7's, so trial
+    m7's sign-off figures hold for it. No closing run of this stage has been
+    made.
 - Setup has missed in six trials (m2 to m5, m7, m8). What the next spare
   placement needs (spares near the live path, 2x and 4x drives, antenna
   diodes) is in the run record.
