@@ -460,7 +460,7 @@ made: it would build run r28's base again (about 3 h) and carry the same
 stage, so it would meet the same misses.
 
 Trials m6 to m9: tie nets laid again, repeaters, and a placement that failed
---------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 Trials m6, m7 and m8 run the stage on run r28's final database (the
 signed-off release 1.2, checksum 659267387f36c0c9b8cd7ec4728d3244) in
