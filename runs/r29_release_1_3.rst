@@ -123,10 +123,23 @@ the closing run, not part of it.
 Views and release bars
 ----------------------
 
-``make views`` and ``signoff run signoff/fac_slice.toml --release`` ran on
-run r29's build in its clone (commit a748de3); their results are in the
-README. The release bars cannot pass while slack, antenna, routing and LVS
-are open.
+Both ran in run r29's clone (commit a748de3) on its build.
+
+- The first ``make views`` found the change out of date, because ORFS's
+  finish copies the base's GDS again on every call, and began to lay the
+  change again. It was stopped after 20 min, before it wrote a database.
+  The change's results kept their checksums: ``6_final.odb`` 8bc734f3...,
+  chain listing equal to trial m5's.
+- ``make views ROUTED_STAGE=`` (as ``make signoff`` runs its own checks),
+  23:40 to 23:46 UTC, passed all 24 steps, each view read back by the tool
+  that uses it.
+- ``signoff run signoff/fac_slice.toml --release``, 23:46 to 23:57 UTC,
+  gave SIGNOFF FAIL with 27 passed, the record among them (23 of 23
+  against the figures the run wrote). Failed: slack, antenna, routing and
+  LVS, since the release bars allow nothing open.
+- A later commit (35c69a7) takes the base's GDS out of the change's
+  prerequisites. ``make -n`` on run r29's build then finds the change up to
+  date.
 
 Records
 -------

@@ -59,6 +59,9 @@ frozen again with it. The change **does not close on metal alone**.
     Metal4.
   - The GDS comparison passed: only Metal1 to Metal5 and Via1 to Via4
     differ, and no cell moved.
+  - `make views ROUTED_STAGE=` passed all 24 steps. The release bars
+    (`signoff run --release`) gave SIGNOFF FAIL with 27 passed, the record
+    among them. Failed: slack, antenna, routing and LVS.
   - Every check of the project's own passed but the shift simulation, which
     could not annotate three spare NOR2s used as inverters. Both inputs of
     each sit on one net, which Icarus Verilog cannot annotate. The check's
@@ -154,6 +157,7 @@ database. It is a trial and not a closing run.
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | OPEN, 26 passed; open: slack, antenna, routing, lvs | FAIL, 26 passed; routing and lvs failed only as pending rows with nothing under them (since removed), record against release 1.2's figures; open: slack, antenna | signoff |
 | Release 1.2 rebuilt | base checksum | pass, every stage equal to run r28's | (run r28's database) | `make base-checksum` |
+| Hand-off views, release bars | pass | views pass (24 steps); release bars FAIL, 27 passed, failed: slack, antenna, routing, lvs | not run | `make views`, `signoff run --release` |
 | Base layers unchanged | frozen placement, base layers, ports, pins, outline | pass, 8 of 8 | pass, 8 of 8 | signoff frozen |
 | GDS by layer | only metal and via layers differ | pass: Metal1 to Metal5, Via1 to Via4, 0 cells moved | pass, the same nine layers | `make gds-compare` |
 | Equivalence with the new RTL | proved | pass, 6 of 6 | pass, 6 of 6 | signoff equiv |
