@@ -74,17 +74,19 @@ frozen again with it. The change **does not close on metal alone**.
   - Long changed nets get spare `buf_2` repeaters.
   - The stage counts only each routing pass's own markers, since the
     router repeats the earlier reports' markers.
-  - Trial m7 with this stage: routing, LVS, DRC, frozen, equivalence, gate
-    simulation and the GDS comparison pass. Setup misses by 0.288 ns on 15
-    endpoints, all through the release 1.2 cell `live/_1621_` and four 1x
-    spare cells. Two changed nets are over the antenna ratio on Metal4.
+  - Trial m7 ran this stage before the marker count was fixed. Routing,
+    LVS, DRC, frozen, equivalence, the BIST on the final netlist and the
+    GDS comparison pass. Setup misses by 0.288 ns on 15 endpoints. Every one
+    of those paths runs through the release 1.2 cell `live/_1621_` and four
+    spare cells: two 1x gates and two `buf_2` repeaters. Two changed nets
+    are over the antenna ratio on Metal4.
   - Trial m8 (gates placed by each input net's nearest point) was worse,
     -0.562 ns, and was reverted.
   - Trial m9 ran main's current stage (commit 930e088) on the same
     database. Its final database is the same file as trial m7's, so trial
     m7's sign-off figures hold for it. No closing run of this stage has been
     made.
-- Setup has missed in six trials (m2 to m5, m7, m8). What the next spare
+- Setup has missed in six trials (m2 to m5, m7, m8) and in run r29. What the next spare
   placement needs (spares near the live path, 2x and 4x drives, antenna
   diodes) is in the run record.
 
