@@ -213,6 +213,11 @@ Closed:
   with 0.178 ns of skew against the worst path, the placer's slack moving
   with placement, the four-state reset on the final netlist; the repair
   legalization's far moves stay open (below).
+- Release 1.3's specification, RTL, model, cases and bench, and its
+  metal-only flow. Run r29 (commit a748de3) built it from committed files:
+  release 1.2 bit for bit, then the change. Frozen, equivalence with the new
+  RTL, DRC and the GDS comparison by layer pass on it, and so do the views.
+  Its sign-off stays open (below).
 
 Open (releases 1.1 and 1.2 are signed off; `signoff/pending` lists the
 bench finding below and the open items of release 1.3 with their figures):
