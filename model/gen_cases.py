@@ -27,6 +27,7 @@ OP_PHASE = 9
 OP_BLOCK = 10
 OP_NO_STALL = 11
 OP_SAME_LATENCY = 12
+OP_DEADLINE = 13
 
 # step flags
 F_LANE0 = 1 << 0
@@ -44,6 +45,13 @@ F_PLANNED_EDGE = 1 << 14
 
 # longest tag latency of a fail with no bank conflict, live_ready high
 LATENCY = 7
+
+# longest sweep with the records flag alone and at most two runs ending in a step
+SWEEP_CYCLES = 528
+
+# The interface gives no time for a LOAD to start, so the bench allows its
+# usual slack on top of one beat a cycle.
+LOAD_CYCLES = 1024 + 32
 
 # reset flags
 R_BIST = 1 << 0
@@ -232,6 +240,12 @@ class Case:
 
     def latency(self, baseline, later):
         self.op(OP_LATENCY, 0, 0, later, baseline)
+
+    def deadline(self, cycles):
+        """Hold the bench until the LOAD or SWEEP of the last step has ended, at most cycles after it."""
+        index = len(self.stim) - 1
+        assert self.stim[index] >> 120 == OP_STEP and any(e[1] == index for e in self.events)
+        self.op(OP_DEADLINE, 0, cycles, 0, index)
 
     def no_stall(self, segment):
         self.op(OP_NO_STALL, 0, segment)
@@ -577,6 +591,8 @@ def case_march():
 
     bank_sequences(case)
     forward_sessions(case)
+    other_bank(case)
+    split_pairs(case)
     case.end()
     return case
 
@@ -930,6 +946,7 @@ def case_commands():
     case.drain()
 
     protocol_sequences(case)
+    control_latency(case)
     case.end()
     return case
 
@@ -1196,6 +1213,7 @@ def case_live_stall():
     case.ready(LIVE, HIGH)
 
     case.sweep(records=1, unload=1)
+    stalled_status(case)
     case.end()
     return case
 
@@ -1851,6 +1869,236 @@ def case_pair_backlog_slots():
     return pair_backlog("pair_backlog_slots", (4, 5))
 
 
+def stalled_status(case):
+    """LOAD and SWEEP behind STATUS words while live_ready is held low.
+
+    The status words wait in the live stream, and the command goes ahead:
+    every beat of the LOAD is taken, and the SWEEP sends rec_last, within the
+    bound of each while live_ready stays low.
+    """
+    cmd = fm.command_word
+    history = beats_from(range(0x0600, 0x0640))
+    for command in ("load", "sweep"):
+        for lane in (0, 1):
+            for shape in ("3st", "tags", "st+cf"):
+                case.phase("%s%d %s" % (command, lane, shape))
+                case.clear()
+                case.drain()
+                case.ready(LIVE, LOW)
+
+                # three STATUS words, two behind tags, or one beside a CONFIG
+                if shape == "3st":
+                    case.step(cmd(fm.STATUS), cmd(fm.STATUS))
+                    case.status(lane=0)
+                elif shape == "tags":
+                    for k in range(3):
+                        case.step(case.fail(address(2 * k, 0x100 + k, 3)),
+                                  case.fail(address(2 * k + 1, 0x104 + k, 9)))
+                    case.step(cmd(fm.STATUS), cmd(fm.STATUS))
+                else:
+                    case.status(lane=0, other=fm.config_word(fm.SITE_ID, 0x2C + lane))
+
+                if command == "load":
+                    case.load_window(history, lane=lane)
+                    case.deadline(LOAD_CYCLES)
+                else:
+                    case.sweep(records=1, lane=lane)
+                    case.deadline(SWEEP_CYCLES)
+                case.ready(LIVE, HIGH)
+                case.drain()
+
+
+def control_latency(case):
+    """Fails and sweeps behind words other than fails, every output port ready.
+
+    No fail here needs the bank of another fail in flight, so each tag is
+    held to the latency bound, and each sweep of the empty window to the
+    sweep time.
+    """
+    cmd = fm.command_word
+    status = cmd(fm.STATUS)
+    others = (status, fm.config_word(fm.SITE_ID, 0x6B), fm.config_word(fm.LIVE_CTRL, 0),
+              fm.reserved_word(0x2A5A5), cmd(9), fm.config_word(7, 0x55))
+    site, control, reserved, opcode, register = others[1:]
+    used = {}
+    turn = [0]
+
+    def fresh(bank):
+        word = used.get(bank, 0x180)
+        assert word < 0x200
+        used[bank] = word + 1
+        return address(bank, word, word & 15)
+
+    def fails_after(edges, lanes):
+        # idle edges, then one fail on each lane given, on banks of their own
+        for _ in range(edges - 1):
+            case.step(planned=True)
+        bank = turn[0]
+        turn[0] = (bank + 3) % 8
+        words = [None, None]
+        for lane in lanes:
+            words[lane] = case.fail(fresh((bank + lane) % 8))
+        case.step(*words, planned=True, latency=tuple(0 if w is None else LATENCY for w in words))
+        case.drain()
+
+    # sweep of the empty window beside or after such words
+    case.phase("ctl sweeps")
+    case.clear()
+    case.drain()
+    for before, beside, lane in ((None, None, 0), (None, status, 1), ((status, status), None, 0),
+                                 ((status, None), None, 0), ((None, status), None, 1),
+                                 ((status, site), None, 1), ((site, control), None, 0),
+                                 ((reserved, reserved), None, 1), (None, reserved, 1),
+                                 ((opcode, register), None, 0), (None, status, 0)):
+        if before is not None:
+            case.step(*before)
+        case.sweep(records=1, lane=lane, other=beside, planned=before is not None)
+        case.deadline(SWEEP_CYCLES)
+        case.drain()
+
+    # two words of one edge, or a single word, then fails on the next edge
+    case.phase("ctl pairs")
+    firsts = ((status, status), (status, site), (site, status), (site, control), (reserved, reserved),
+              (opcode, register), (register, opcode), (status, reserved), (control, status),
+              (status, None), (None, status), (site, None), (None, reserved), (opcode, None))
+    for words in firsts:
+        for lanes in ((1,), (0,), (0, 1)):
+            case.step(*words)
+            fails_after(1, lanes)
+
+    # a STATUS, another word 0 to 3 edges later, a fail 1 to 4 edges after that
+    case.phase("ctl spacing")
+    for first in (0, 1):
+        for other in others:
+            for apart in range(4):
+                for later in range(1, 5):
+                    words = [None, None]
+                    words[first] = status
+                    if apart == 0:
+                        words[1 - first] = other
+                    case.step(*words)
+                    if apart:
+                        for _ in range(apart - 1):
+                            case.step(planned=True)
+                        words = [None, None]
+                        words[(first + apart) & 1] = other
+                        case.step(*words, planned=True)
+                    fails_after(later, ((first + apart + later) & 1,))
+
+    # fails on both lanes behind a STATUS or CONFIG, on eight banks
+    case.phase("ctl behind")
+    for first in (0, 1):
+        for word in (status, site, reserved):
+            words = [None, None]
+            words[first] = word
+            words[1 - first] = case.fail(fresh(0))
+            bounds = [0, 0]
+            bounds[1 - first] = LATENCY
+            case.step(*words, latency=tuple(bounds))
+            for k in range(1, 4):
+                case.step(case.fail(fresh(2 * k - 1)), case.fail(fresh(2 * k)), planned=True,
+                          latency=(LATENCY, LATENCY))
+            case.step(case.fail(fresh(7)), None, planned=True, latency=(LATENCY, 0))
+            case.drain()
+    case.status()
+    case.drain()
+
+
+def other_bank(case):
+    """A lane's fail on a free bank behind the other lane's fails on one bank.
+
+    A bank conflict leaves lane 1 one fail behind, so lane 0's younger fails
+    on that bank wait, and a fail on another bank waits for none of them.
+    """
+    case.phase("other bank")
+    case.clear()
+    case.drain()
+    case.step(case.fail(0x00D8), case.fail(0x0054))
+    case.step(case.fail(0x00D8), None, planned=True)
+    case.step(case.fail(0x0152), case.fail(0x0ACC), planned=True, latency=(0, LATENCY))
+    case.drain()
+
+    # the same on each bank, and with the free fail on lane 0 behind lane 1's second fail
+    for bank in range(8):
+        free = (bank + 1 + bank % 3) % 8
+        base = 0x40 + 4 * bank
+        case.step(case.fail(address(bank, base + 1, 8)), case.fail(address(bank, base, 4)))
+        case.step(case.fail(address(bank, base + 1, 8)), None, planned=True)
+        case.step(case.fail(address(bank, base + 2, 2)), case.fail(address(free, 0x60 + bank, 12)),
+                  planned=True, latency=(0, LATENCY))
+        case.drain()
+        case.step(case.fail(address(bank, base + 1, 9)), case.fail(address(bank, base, 5)))
+        case.step(None, case.fail(address(bank, base + 2, 3)), planned=True)
+        case.step(case.fail(address(free, 0x68 + bank, 13)), None, planned=True, latency=(LATENCY, 0))
+        case.drain()
+    case.status()
+    case.drain()
+
+
+def split_pairs(case):
+    """Same-edge pairs on one word that reach the lane heads on different cycles."""
+    cmd = fm.command_word
+    status = cmd(fm.STATUS)
+
+    # lane 1 one fail behind after a bank conflict
+    case.phase("pair behind")
+    case.clear()
+    case.drain()
+    case.step(case.fail(0x00E0), case.fail(0x0160))
+    case.step(case.fail(0x3631), case.fail(0x3632), planned=True)
+    case.drain()
+    for bank in range(8):
+        pair = (bank + 3) % 8
+        for slots in ((1, 2), (6, 6)):
+            case.step(case.fail(address(bank, 0x81, bank)), case.fail(address(bank, 0x82, bank)))
+            case.step(case.fail(address(pair, 0x90 + bank, slots[0])),
+                      case.fail(address(pair, 0x90 + bank, slots[1])), planned=True)
+            case.drain()
+
+    # lane 1's word other than a fail taken after lane 0's
+    case.phase("pair control")
+    case.step(status, status)
+    case.step(case.fail(0x90E0), case.fail(0x90E8), planned=True, latency=(LATENCY, LATENCY))
+    case.drain()
+    firsts = ((status, status), (status, fm.config_word(fm.SITE_ID, 0x35)),
+              (fm.config_word(fm.LIVE_CTRL, 0), status), (fm.reserved_word(0x1234), fm.reserved_word(0x4321)),
+              (cmd(11), fm.config_word(9, 0x1)))
+    for n, words in enumerate(firsts):
+        for bank in (n % 8, (n + 4) % 8):
+            for slots in ((0, 8), (5, 5)):
+                case.step(*words)
+                case.step(case.fail(address(bank, 0xA0 + n, slots[0])),
+                          case.fail(address(bank, 0xA0 + n, slots[1])), planned=True,
+                          latency=(LATENCY, LATENCY))
+                case.drain()
+    case.status()
+    case.drain()
+
+
+def finding(name, seed, body):
+    case = Case(name, seed)
+    case.reset()
+    body(case)
+    case.end()
+    return case
+
+
+def case_stalled_status():
+    return finding("stalled_status", 1414, stalled_status)
+
+
+def case_control_latency():
+    return finding("control_latency", 1515, control_latency)
+
+
+def case_other_bank():
+    return finding("other_bank", 1616, other_bank)
+
+
+def case_split_pairs():
+    return finding("split_pairs", 1717, split_pairs)
+
+
 def used_address(case, bank):
     """An address of the bank that a fail of this insertion has hit already."""
     for address_hit in range(bank << 4, fm.WINDOW, 128):
@@ -1863,8 +2111,11 @@ def used_address(case, bank):
 CASE_LIST = [case_workload, case_march, case_commands, case_reset, case_live_stall,
              case_sweeps, case_unload, case_bist, case_bist_ports, case_random, case_suppress]
 
-# open findings, run by make bench-findings and left out of the sign-off bench
-FINDING_LIST = [case_pair_backlog_address, case_pair_backlog_slots]
+# Open findings, one a run, for make bench-findings. The pair_backlog cases
+# stay out of the sign-off bench, and the other four also stand at the end of
+# the live_stall, commands and march runs.
+FINDING_LIST = [case_pair_backlog_address, case_pair_backlog_slots, case_stalled_status, case_control_latency,
+                case_other_bank, case_split_pairs]
 
 
 def main():

@@ -584,6 +584,53 @@ module fac_slice_tb;
              compared, base);
   endfunction
 
+  // load beats, records and unload beats still to come from the commands of one step
+  function automatic int work_left(int step);
+    int left;
+    int first;
+    left = 0;
+    for (int e = 0; e < event_count; e++) begin
+      if (event_step(e) != step)
+        continue;
+      if (event_kind(e) == EV_SWEEP)
+        left += pending_records[e] + pending_beats[e];
+      else begin
+        first = int'(event_table[e][55:36]);
+        if (load_ptr < first)
+          left += BEATS_PER_LOAD;
+        else if (load_ptr < first + BEATS_PER_LOAD)
+          left += first + BEATS_PER_LOAD - load_ptr;
+      end
+    end
+    return left;
+  endfunction
+
+  // Hold the sequencer until the LOAD or SWEEP of an earlier step has ended, at most a bound after
+  // its transfer edge. A LOAD ends with its last beat, a SWEEP with rec_last or its last unload beat.
+  function automatic bit check_deadline();
+    int step;
+    int bound;
+    int elapsed;
+    int left;
+    step = int'(word_of(pc, 0));
+    bound = int'(arg_of(pc));
+    if (step < 0 || step >= pc || step_edge[step] < 0) begin
+      fail("command bound: its step has not transferred");
+      return 1'b0;
+    end
+    elapsed = cycle - step_edge[step];
+    left = work_left(step);
+    if (left == 0) begin
+      $display("[%0d] the commands of step %0d ended %0d cycles after their transfer, at most %0d allowed",
+               cycle, step, elapsed, bound);
+      return 1'b1;
+    end
+    if (elapsed >= bound)
+      fail($sformatf("the commands of step %0d have not ended %0d cycles after their transfer, at most %0d allowed: %0d beats or records left, live_ready %b, %s",
+                     step, elapsed, bound, left, live_ready, pending_text()));
+    return 1'b0;
+  endfunction
+
   function automatic void print_phase();
     logic [95:0] text;
     string name;
@@ -756,6 +803,12 @@ module fac_slice_tb;
           check_same_latency();
           next_op();
           again = 1'b1;
+        end
+        OP_DEADLINE: begin
+          if (check_deadline()) begin
+            next_op();
+            again = 1'b1;
+          end
         end
         OP_PHASE: begin
           print_phase();

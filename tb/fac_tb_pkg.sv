@@ -18,6 +18,7 @@ package fac_tb_pkg;
   localparam int OP_BLOCK = 10;
   localparam int OP_NO_STALL = 11;
   localparam int OP_SAME_LATENCY = 12;
+  localparam int OP_DEADLINE = 13;
 
   // step flag bits
   localparam int F_LANE0 = 0;
