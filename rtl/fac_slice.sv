@@ -62,6 +62,7 @@ module fac_slice
   logic [1:0][31:0] head_data;
   logic [1:0][2:0]  head_stamp;
   logic [1:0]       next_valid;
+  logic [1:0][31:0] next_data;
   logic [1:0][2:0]  next_stamp;
   logic [1:0]       head_pop;
 
@@ -69,7 +70,11 @@ module fac_slice
   logic [1:0]       control_next;
   logic             control_with_fail;
   logic [1:0]       control_take;
-  logic             status_issue;
+  logic             control_first;
+  logic [1:0]       status_issue;
+  logic [27:0]      status_fields;
+  logic [30:0]      status_counts;
+  logic [2:0]       status_free;
   logic             fail_enable;
   logic             fail_insert;
   logic [2:0]       live_ctrl;
@@ -84,7 +89,7 @@ module fac_slice
   logic [1:0][1:0]  dispatch_suppress;
   logic [1:0]       dispatch_suppress_new;
   logic             dispatch_lane1_first;
-  logic             dispatch_status;
+  logic [1:0]       dispatch_status;
   logic             dispatch_status_late;
 
   // bank operands, the same for every bank apart from the select
@@ -96,12 +101,9 @@ module fac_slice
 
   // live path and counters
   logic             pipe_busy;
-  logic             marker_busy;
-  logic             status_busy;
   logic             credit_ok;
   logic [1:0]       count_fail;
   logic [1:0]       count_new;
-  logic [63:0]      status_word;
 
   // fill and sweep
   logic             clear_start;
@@ -156,6 +158,7 @@ module fac_slice
     .head_data(head_data[0]),
     .head_stamp(head_stamp[0]),
     .next_valid(next_valid[0]),
+    .next_data(next_data[0]),
     .next_stamp(next_stamp[0]),
     .head_pop(head_pop[0])
   );
@@ -174,6 +177,7 @@ module fac_slice
     .head_data(head_data[1]),
     .head_stamp(head_stamp[1]),
     .next_valid(next_valid[1]),
+    .next_data(next_data[1]),
     .next_stamp(next_stamp[1]),
     .head_pop(head_pop[1])
   );
@@ -187,9 +191,11 @@ module fac_slice
     .head_data(head_data),
     .head_stamp(head_stamp),
     .next_valid(next_valid),
+    .next_data(next_data),
     .next_stamp(next_stamp),
     .head_pop(head_pop),
     .control_next(control_next),
+    .control_first(control_first),
     .control_with_fail(control_with_fail),
     .control_take(control_take),
     .status_issue(status_issue),
@@ -217,20 +223,21 @@ module fac_slice
     .credit_ok(credit_ok),
     .open_next(open_next),
     .control_next(control_next),
+    .control_first(control_first),
     .control_with_fail(control_with_fail),
     .head_data(head_data),
     .control_take(control_take),
     .status_issue(status_issue),
+    .status_fields(status_fields),
     .pipe_busy(pipe_busy),
-    .marker_busy(marker_busy),
-    .status_busy(status_busy),
+    .status_free(status_free),
     .fail_enable(fail_enable),
     .fail_insert(fail_insert),
     .live_ctrl(live_ctrl),
     .live_ctrl_next(live_ctrl_next),
     .count_fail(count_fail),
     .count_new(count_new),
-    .status_word(status_word),
+    .status_counts(status_counts),
     .clear_start(clear_start),
     .load_start(load_start),
     .fill_done(fill_done),
@@ -445,12 +452,13 @@ module fac_slice
     .bank_recurring(bank_recurring),
     .bank_repeat(bank_repeat),
     .pipe_busy(pipe_busy),
-    .marker_busy(marker_busy),
-    .status_busy(status_busy),
     .credit_ok(credit_ok),
     .count_fail(count_fail),
     .count_new(count_new),
-    .status_word(status_word),
+    .status_issue(status_issue),
+    .status_fields(status_fields),
+    .status_counts(status_counts),
+    .status_free(status_free),
     .live_valid(live_valid),
     .live_ready(live_ready),
     .live_data(live_data)

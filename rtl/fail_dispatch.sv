@@ -13,13 +13,17 @@ module fail_dispatch
   input  logic [1:0][31:0] head_data,
   input  logic [1:0][2:0]  head_stamp,
   input  logic [1:0]       next_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0][31:0] next_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0][2:0]  next_stamp,
   output logic [1:0]       head_pop,
 
   output logic [1:0]       control_next,
+  output logic             control_first,
   output logic             control_with_fail,
   input  logic [1:0]       control_take,
-  input  logic             status_issue,
+  input  logic [1:0]       status_issue,
 
   input  logic             fail_enable,
   input  logic             fail_insert,
@@ -34,12 +38,15 @@ module fail_dispatch
   output logic [1:0][1:0]  dispatch_suppress,
   output logic [1:0]       dispatch_suppress_new,
   output logic             dispatch_lane1_first,
-  output logic             dispatch_status,
+  output logic [1:0]       dispatch_status,
   output logic             dispatch_status_late
 );
 
   logic [1:0] is_fail;
   logic [1:0] is_control;
+  logic [1:0] next_fail;
+  logic [1:0] next_same_bank;
+  logic [1:0] next_same_word;
   logic       lane0_older;
   logic       lane1_older;
   logic       same_bank;
@@ -85,21 +92,36 @@ module fail_dispatch
   assign fail_ready[0] = fail_enable & is_fail[0] & ~(bank_conflict & lane1_older);
   assign fail_ready[1] = fail_enable & is_fail[1] & ~(bank_conflict & ~lane1_older);
 
-  // A head waits while an older word sits second on the other lane, since that
-  // word cannot leave in this cycle. On lane 1 a word of the same age waits too.
-  assign behind_next[0] = next_valid[1] & older(next_stamp[1], head_stamp[0]);
-  assign behind_next[1] = next_valid[0] & ~older(head_stamp[1], next_stamp[0]);
+  // classify the second entries against the other lane's head
+  assign next_fail[0] = next_data[0][31:30] == TYPE_FAIL;
+  assign next_fail[1] = next_data[1][31:30] == TYPE_FAIL;
+  assign next_same_bank[0] = next_data[0][6:4] == head_data[1][6:4];
+  assign next_same_bank[1] = next_data[1][6:4] == head_data[0][6:4];
+  assign next_same_word[0] = next_data[0][15:7] == head_data[1][15:7];
+  assign next_same_word[1] = next_data[1][15:7] == head_data[0][15:7];
+
+  // A head fail waits while the other lane's second entry must take effect
+  // first: a control word older than the fail (of the same age too on lane 1),
+  // or a fail on the same bank that is older or has lane 0's place on a tie.
+  // Lane 0 also waits for a same-age fail on its word there, so that the
+  // pair leaves in one tag word. A fail on another bank is passed.
+  assign behind_next[0] = next_valid[1] &
+      ((older(next_stamp[1], head_stamp[0]) & (~next_fail[1] | next_same_bank[1])) |
+       ((next_stamp[1] == head_stamp[0]) & next_fail[1] & next_same_bank[1] & next_same_word[1]));
+  assign behind_next[1] = next_valid[0] & ~older(head_stamp[1], next_stamp[0]) &
+                          (~next_fail[0] | next_same_bank[0]);
   assign fail_free = fail_ready & ~behind_next;
 
   // Offer a control word once every fail of its age or older is gone or
-  // leaving now. A second entry of the same age on the other lane holds it.
+  // leaving now. A second entry of the same age or older on the other lane
+  // holds it. Control words at both heads are offered together, and
+  // control_first tells which takes effect first.
   assign control_behind[0] = next_valid[1] & ~older(head_stamp[0], next_stamp[1]);
-  assign control_behind[1] = behind_next[1];
-  assign control_wait[0] = (is_control[1] & lane1_older) |
-                           (is_fail[1] & ~lane0_older & ~fail_free[1]);
-  assign control_wait[1] = (is_control[0] & ~lane1_older) |
-                           (is_fail[0] & ~lane1_older & ~fail_free[0]);
+  assign control_behind[1] = next_valid[0] & ~older(head_stamp[1], next_stamp[0]);
+  assign control_wait[0] = is_fail[1] & ~lane0_older & ~fail_free[1];
+  assign control_wait[1] = is_fail[0] & ~lane1_older & ~fail_free[0];
   assign control_next = is_control & ~control_wait & ~control_behind;
+  assign control_first = lane1_older;
   assign control_with_fail = (control_next[0] & is_fail[1] & ~lane0_older) |
                              (control_next[1] & is_fail[0] & ~lane1_older);
 
@@ -119,7 +141,7 @@ module fail_dispatch
       dispatch_valid <= 2'b00;
       dispatch_drop <= 1'b0;
       dispatch_bank <= '0;
-      dispatch_status <= 1'b0;
+      dispatch_status <= 2'd0;
       dispatch_status_late <= 1'b0;
     end else begin
       dispatch_valid <= fail_go;
@@ -127,7 +149,7 @@ module fail_dispatch
       dispatch_bank[0] <= (fail_go[0] & fail_insert) ? (8'd1 << head_data[0][6:4]) : 8'd0;
       dispatch_bank[1] <= (fail_go[1] & fail_insert) ? (8'd1 << head_data[1][6:4]) : 8'd0;
       dispatch_status <= status_issue;
-      dispatch_status_late <= status_issue & control_with_fail;
+      dispatch_status_late <= (status_issue != 2'd0) & control_with_fail;
     end
   end
 

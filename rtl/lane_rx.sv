@@ -19,6 +19,7 @@ module lane_rx
   output logic [31:0] head_data,
   output logic [2:0]  head_stamp,
   output logic        next_valid,
+  output logic [31:0] next_data,
   output logic [2:0]  next_stamp,
   input  logic        head_pop
 );
@@ -26,7 +27,6 @@ module lane_rx
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic [1:0]  count_kept;
-  logic [31:0] next_data;
   logic [3:0]  opcode;
 
   assign transfer = lane_valid & lane_ready;

@@ -16,19 +16,20 @@ module live_path
   input  logic [1:0][12:0] dispatch_info,
   input  logic [1:0][1:0]  dispatch_suppress,
   input  logic [1:0]       dispatch_suppress_new,
-  input  logic             dispatch_status,
+  input  logic [1:0]       dispatch_status,
   input  logic             dispatch_status_late,
 
   input  logic [7:0][1:0]  bank_recurring,
   input  logic [7:0][1:0]  bank_repeat,
 
   output logic             pipe_busy,
-  output logic             marker_busy,
-  output logic             status_busy,
   output logic             credit_ok,
   output logic [1:0]       count_fail,
   output logic [1:0]       count_new,
-  input  logic [63:0]      status_word,
+  input  logic [1:0]       status_issue,
+  input  logic [27:0]      status_fields,
+  input  logic [30:0]      status_counts,
+  output logic [2:0]       status_free,
 
   output logic             live_valid,
   input  logic             live_ready,
@@ -37,13 +38,14 @@ module live_path
 
   // Lanes close while the FIFO holds this many words or more. Once the count
   // reaches it, the two lane buffers and the five pipeline slots can still
-  // bring at most nine tag words, so 16 places are kept free.
+  // bring at most nine tag words and the status queue four status words, so
+  // 16 places are kept free.
   localparam logic [9:0] CREDIT_LIMIT = 10'd496;
 
   // carry stages, loaded at the edges of the bank read, capture and merge
   logic [2:0][1:0]       carry_valid;
   logic [2:0]            carry_drop;
-  logic [2:0]            carry_status;
+  logic [2:0][1:0]       carry_status;
   logic [2:0]            carry_status_late;
   logic [2:0][1:0][15:0] carry_address;
   logic [2:0][1:0][12:0] carry_info;
@@ -61,15 +63,25 @@ module live_path
   logic [63:0]     tag_entries;
   logic            tag_valid;
   logic [63:0]     tag_word;
-  logic            tag_status;
+  logic [1:0]      tag_status;
   logic            tag_status_late;
 
-  // status word waiting for a free cycle
-  logic            status_delayed;
-  logic            status_pending;
-  logic [63:0]     status_data;
-  logic            status_capture;
-  logic            status_go;
+  // status words, from STATUS until they enter the live stream
+  localparam int STATUS_DEPTH = 4;
+  logic                         status_delayed;
+  logic [1:0]                   status_capture;
+  logic [2:0]                   status_count;
+  logic [2:0]                   status_done;
+  logic [2:0]                   status_kept;
+  logic [2:0]                   status_done_kept;
+  logic [STATUS_DEPTH-1:0][27:0] status_field_queue;
+  logic [STATUS_DEPTH-1:0][30:0] status_count_queue;
+  logic [STATUS_DEPTH-1:0][27:0] field_kept;
+  logic [STATUS_DEPTH-1:0][30:0] count_kept;
+  logic                         status_send;
+  logic [63:0]                  status_out;
+  logic                         stream_valid;
+  logic [63:0]                  stream_word;
 
   // FIFO macros
   logic [9:0]      fifo_count;
@@ -162,7 +174,7 @@ module live_path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= 1'b0;
-      tag_status <= 1'b0;
+      tag_status <= 2'd0;
       tag_status_late <= 1'b0;
       count_fail <= 2'b00;
       count_new <= 2'b00;
@@ -179,34 +191,67 @@ module live_path
     tag_word <= tag_entries;
   end
 
-  // Snapshot the counters for STATUS once every older fail is counted. When a
-  // fail of the same age or older shares the marker's slot, wait one more
-  // cycle so that the fail is counted too.
-  assign status_capture = (tag_status & ~tag_status_late) | status_delayed;
-  assign marker_busy = dispatch_status | (|carry_status) | tag_status | status_delayed;
-  assign status_busy = status_pending;
+  // Add the counters to a status word once every older fail is counted. When
+  // a fail of the same age or older shares the marker's slot, wait one more
+  // cycle so that the fail is counted too. A slot carries at most two STATUS,
+  // and only a lone one shares it with a fail.
+  assign status_capture = (tag_status_late ? 2'd0 : tag_status) + {1'b0, status_delayed};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_delayed <= 1'b0;
-      status_pending <= 1'b0;
     end else begin
-      status_delayed <= tag_status & tag_status_late;
-      status_pending <= status_capture | (status_pending & ~status_go);
+      status_delayed <= tag_status_late & (tag_status != 2'd0);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (status_capture) begin
-      status_data <= status_word;
+  // Queue the status words in STATUS order. Entries take their fields when
+  // STATUS is taken and their counters at capture, and the head enters the
+  // live stream in a cycle without a tag word, once it has its counters.
+  assign status_send = (status_done != 3'd0) & ~tag_valid;
+  assign status_kept = status_count - {2'd0, status_send};
+  assign status_done_kept = status_done - {2'd0, status_send};
+  assign status_free = 3'(STATUS_DEPTH) - status_count;
+  assign status_out = {1'b0, 1'b1, status_field_queue[0], 3'b000, status_count_queue[0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_count <= 3'd0;
+      status_done <= 3'd0;
+    end else begin
+      status_count <= status_kept + {1'b0, status_issue};
+      status_done <= status_done_kept + {1'b0, status_capture};
     end
   end
+
+  assign field_kept = status_send ? {28'd0, status_field_queue[STATUS_DEPTH-1:1]} : status_field_queue;
+  assign count_kept = status_send ? {31'd0, status_count_queue[STATUS_DEPTH-1:1]} : status_count_queue;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < STATUS_DEPTH; entry++) begin
+      if (((status_issue != 2'd0) & (3'(entry) == status_kept)) |
+          ((status_issue == 2'd2) & (3'(entry) == status_kept + 3'd1))) begin
+        status_field_queue[entry] <= status_fields;
+      end else begin
+        status_field_queue[entry] <= field_kept[entry];
+      end
+      if ((3'(entry) >= status_done_kept) & (3'(entry) < status_done_kept + {1'b0, status_capture})) begin
+        status_count_queue[entry] <= status_counts;
+      end else begin
+        status_count_queue[entry] <= count_kept[entry];
+      end
+    end
+  end
+
+  // merge the status words into the tag stream
+  assign stream_valid = tag_valid | status_send;
+  assign stream_word = tag_valid ? tag_word : status_out;
 
   // steer each tag word past the FIFO when nothing waits ahead of it
   assign pop = queue_valid[0] & live_ready;
   assign fifo_empty = fifo_count == 10'd0;
   assign bypass = fifo_empty & ~read_issued & ~read_captured & ~queue_valid[2];
-  assign fifo_write = tag_valid & ~bypass;
+  assign fifo_write = stream_valid & ~bypass;
 
   // Read ahead while the queue has room for every word in flight. The macro
   // output is captured one edge after the read and enters the queue at the
@@ -214,10 +259,6 @@ module live_path
   assign held = {2'd0, queue_valid[0]} + {2'd0, queue_valid[1]} + {2'd0, queue_valid[2]} +
                 {2'd0, read_issued} + {2'd0, read_captured};
   assign fifo_read = ~fifo_empty & ((held < 3'd3) | ((held == 3'd3) & pop));
-
-  // send STATUS only into an empty queue and with no tag word on its way
-  assign status_go = status_pending & ~tag_valid & fifo_empty & ~read_issued & ~read_captured &
-                     (~queue_valid[0] | (pop & ~queue_valid[1]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,17 +300,8 @@ module live_path
   end
 
   // shift the queue and append the new word
-  assign push = read_captured | (tag_valid & bypass) | status_go;
-
-  always_comb begin
-    if (read_captured) begin
-      push_data = capture_data;
-    end else if (tag_valid) begin
-      push_data = tag_word;
-    end else begin
-      push_data = status_data;
-    end
-  end
+  assign push = read_captured | (stream_valid & bypass);
+  assign push_data = read_captured ? capture_data : stream_word;
 
   always_comb begin
     kept_valid = pop ? {1'b0, queue_valid[2:1]} : queue_valid;
@@ -306,7 +338,7 @@ module live_path
     .rd_data(read_data[31:0]),
     .wr_en(fifo_write),
     .wr_addr(write_pointer),
-    .wr_data(tag_word[31:0]),
+    .wr_data(stream_word[31:0]),
     .bist_a_men(bist_a_men[0]),
     .bist_a_wen(bist_a_wen[0]),
     .bist_a_ren(bist_a_ren[0]),
@@ -353,7 +385,7 @@ module live_path
     .rd_data(read_data[63:32]),
     .wr_en(fifo_write),
     .wr_addr(write_pointer),
-    .wr_data(tag_word[63:32]),
+    .wr_data(stream_word[63:32]),
     .bist_a_men(bist_a_men[1]),
     .bist_a_wen(bist_a_wen[1]),
     .bist_a_ren(bist_a_ren[1]),
