@@ -136,12 +136,6 @@ if { $mode == "flow" } {
   set_case_analysis 0 [clock_ctrl_pin u_select_latch3/Q]
 }
 
-# The tester holds the functional inputs low while test_mode is high, so only
-# the chains and the registers' own paths are timed in the scan modes.
-if { $scan_modes } {
-  set_case_analysis 0 $functional_inputs
-}
-
 # Drivers and loads at the boundary
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk scan_clk}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
@@ -195,8 +189,11 @@ if { $scan_modes } {
   set_output_delay {*}$falling -max 12.0 $falling_scan_outputs
   set_output_delay {*}$falling -min 0.0 $falling_scan_outputs
 
-  # The tester does not strobe the functional outputs in the scan modes. They
-  # are allowed 1 ns outside, which any group's edge meets.
+  # The functional ports carry no test data in the scan modes, and the chip
+  # may drive the inputs freely. They are allowed 1 ns outside, as every port
+  # without a budget.
+  set_input_delay {*}$rising -max 1.0 $functional_inputs
+  set_input_delay {*}$rising -min 0.0 $functional_inputs
   set_output_delay {*}$rising -max 1.0 $functional_outputs
   set_output_delay {*}$rising -min 0.0 $functional_outputs
 }

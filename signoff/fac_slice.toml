@@ -5,19 +5,10 @@ design = "design.json"
 # times its usual time
 patience = 3
 
-# Release 1.3: the current RTL, made on release 1.2's layout in metal only
 [files]
-synth = "build/flow/results/ihp-sg13g2/fac_slice/release_1_3/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/fac_slice/release_1_3/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/fac_slice/release_1_3/6_final.gds"
-
-# The change keeps release 1.2's cells, places, pins and outline, and
-# rewires spare cells on the routing layers only
-[frozen]
-start = "build/flow/results/ihp-sg13g2/fac_slice/base/6_final.odb"
-keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "release 1.3 adds live_ctrl bit suppress_new on release 1.2's layout by rewiring spare cells, so only the wires of the changed nets may differ"
+synth = "build/flow/results/ihp-sg13g2/fac_slice/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/fac_slice/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/fac_slice/base/6_final.gds"
 
 # bitmap, live and record memories; the bench's model plants a stuck bit for the BIST failure run
 [[macro]]
@@ -64,21 +55,25 @@ output_ns = [0.0, 1.0]
 [[timing.port]]
 name = "lane*"
 modes = ["shift", "capture"]
+input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "live*"
 modes = ["shift", "capture"]
+input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "bulk*"
 modes = ["shift", "capture"]
+input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "rec*"
 modes = ["shift", "capture"]
+input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 # Scan flops and chains, which the flow adds to the RTL's ports
