@@ -7,23 +7,17 @@ RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fac_slice/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 SIGNOFF_CONFIG = signoff/fac_slice.toml
 
-# Release 1.3 is made from release 1.2's final database by a metal-only
-# change. The base variant is release 1.2's layout.
-CHANGE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fac_slice/release_1_3
-ORFS_CHANGE = $(ORFS) FLOW_VARIANT=release_1_3
-
 # The database that the early sign-off run and the floorplan check read. CI
 # stops after global placement; pass PLACED=$(RESULTS)/3_place.odb to hold
 # the detailed placement to the same checks.
 PLACED ?= $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth floorplan gpl place cts grt route finish change check-floorplan check-floorplan-selftest check-chains \
+.PHONY: synth floorplan gpl place cts grt route finish check-floorplan check-floorplan-selftest check-chains \
   check-chains-selftest spare-report check-clock-tree check-clock-tree-selftest clock-segments clock-segments-selftest \
   memory-timing memory-timing-selftest check-hold-area check-hold-area-selftest \
   xcheck xcheck-netlist xcheck-selftest xcheck-final xcheck-final-selftest ir-activity check-ir check-ir-selftest gatesim gatesim-final gatesim-selftest check-scan-enable check-scan-enable-selftest shift-sim shift-sim-selftest stagger stagger-routed stagger-selftest selftest selftest-placed early timing place-image \
   layout-image model cases suppress-mutants suppress-mutants-selftest bench-findings test signoff views views-selftest \
-  gds-compare gds-compare-selftest change-image spare-report-selftest spef-open-selftest base-checksum base-checksum-selftest \
-  spare-cover-selftest
+  spare-report-selftest spef-open-selftest
 
 # Flow stages
 synth:
@@ -49,50 +43,6 @@ route:
 
 finish:
 	$(ORFS) finish
-
-# Metal-only change of release 1.3, then its final report and GDS
-# Release 1.2's final database by checksum (design review, row 15): the
-# metal-only change starts only from the database that release 1.2's
-# closing run signed off, rebuilt here from the same commit's files.
-BASE_SUMS ?= flow/release_1_2.md5
-BASE_SUMS_DIR ?= $(RESULTS)
-base-checksum:
-	@test -s $(BASE_SUMS) || { echo "base-checksum: FAIL no checksums in $(BASE_SUMS)"; exit 1; }
-	@if (cd $(BASE_SUMS_DIR) && md5sum --strict -c $(abspath $(BASE_SUMS))); then \
-	  echo "base-checksum: PASS $(BASE_SUMS_DIR) holds release 1.2's database"; \
-	else echo "base-checksum: FAIL $(BASE_SUMS_DIR) is not release 1.2's database ($(BASE_SUMS))"; exit 1; fi
-
-# The check fails on a checksum that differs and on a missing file
-base-checksum-selftest:
-	@mkdir -p $(SELFTEST_LOCAL)
-	! $(MAKE) --no-print-directory base-checksum BASE_SUMS=tests/cases/base_checksum_wrong.md5 BASE_SUMS_DIR=tests/cases \
-	  > $(SELFTEST_LOCAL)/base_checksum_wrong.log 2>&1
-	grep -q '^spef_open_net.spef: FAILED$$' $(SELFTEST_LOCAL)/base_checksum_wrong.log
-	grep -q '^base-checksum: FAIL tests/cases is not' $(SELFTEST_LOCAL)/base_checksum_wrong.log
-	! $(MAKE) --no-print-directory base-checksum BASE_SUMS=tests/cases/base_checksum_missing.md5 BASE_SUMS_DIR=tests/cases \
-	  > $(SELFTEST_LOCAL)/base_checksum_missing.log 2>&1
-	grep -q '^base-checksum: FAIL tests/cases is not' $(SELFTEST_LOCAL)/base_checksum_missing.log
-	@echo "base-checksum-selftest: the check failed on the changed file and on the missing file, as it must"
-
-change: finish
-	$(MAKE) --no-print-directory base-checksum
-	$(ORFS_CHANGE) synth
-	$(MAKE) --no-print-directory $(CHANGE_RESULTS)/6_final.gds
-
-# The base's GDS is not a prerequisite: ORFS's finish copies it again on every
-# call, and in run r29 that made make views lay the change again (about 45
-# min) after make signoff. The change reads only the base's database, whose
-# checksum make change checks first.
-$(CHANGE_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(CHANGE_RESULTS)/1_synth.odb \
-  flow/metal_change.tcl flow/netlist_dump.tcl scripts/eco_diff.py
-	$(ORFS_CHANGE) run RUN_SCRIPT=$(CURDIR)/flow/metal_change.tcl RUN_LOG_NAME_STEM=6_0_metal_change \
-	  BASE_RESULTS=$(RESULTS) NEW_NETLIST_ODB=$(CHANGE_RESULTS)/1_synth.odb PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow
-
-$(CHANGE_RESULTS)/6_final.odb: $(CHANGE_RESULTS)/6_1_fill.odb
-	$(ORFS_CHANGE) do-6_report
-
-$(CHANGE_RESULTS)/6_final.gds: $(CHANGE_RESULTS)/6_final.odb
-	$(ORFS_CHANGE) do-gds
 
 # Floorplan and scan targets
 check-floorplan: gpl
@@ -166,11 +116,11 @@ check-chains-selftest: gpl
 
 # Clock tree and hold buffers on the final database. The tree is measured
 # with the final extraction when ROUTED_SPEF names one.
-ROUTED ?= $(CHANGE_RESULTS)/6_final.odb
-ROUTED_SPEF ?= $(CHANGE_RESULTS)/6_final.spef
-ROUTED_NETLIST ?= $(CHANGE_RESULTS)/6_final.v
-ROUTED_CHAINS ?= $(CHANGE_RESULTS)/scan_chains.txt
-ROUTED_STAGE ?= change
+ROUTED ?= $(RESULTS)/6_final.odb
+ROUTED_SPEF ?= $(RESULTS)/6_final.spef
+ROUTED_NETLIST ?= $(RESULTS)/6_final.v
+ROUTED_CHAINS ?= $(RESULTS)/scan_chains.txt
+ROUTED_STAGE ?= finish
 check-clock-tree: $(ROUTED_STAGE)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
 	  CLOCK_ODB=$(ROUTED) CLOCK_SPEF=$(ROUTED_SPEF) CLOCK_SDC=$(CURDIR)/constraints/fac_slice.sdc
@@ -449,7 +399,7 @@ place-image:
 # The SPEF files are the sign-off run's own extraction.
 VIEWS = $(CURDIR)/build/views
 VIEWS_WORK = $(FLOW_WORK)/checks/views
-VIEWS_GDS ?= $(CHANGE_RESULTS)/6_final.gds
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS_CHAINS ?= $(ROUTED_CHAINS)
 VIEWS_SPEF_SLOW ?= $(firstword $(wildcard $(CURDIR)/$(SIGNOFF_OUT)/parasitics/*slow*.spef))
 VIEWS_SPEF_FAST ?= $(firstword $(wildcard $(CURDIR)/$(SIGNOFF_OUT)/parasitics/*fast*.spef))
@@ -515,44 +465,6 @@ views-selftest: $(ROUTED_STAGE)
 	@grep -h '^FAIL' $(SELFTEST)/views_spef.log $(SELFTEST)/views_lef.log
 	@echo "views-selftest: the views failed on the missing SPEF and on the truncated LEF, as they must"
 
-# Layer by layer comparison of two GDS files of the block, for a metal-only
-# release. It passes when only metal and via layers differ and fails on any
-# other layer, on a cell instance added, removed or moved, and on a cell
-# definition that differs. Set GDS_REF to the base release's GDS and GDS_NEW
-# to the changed one. It builds nothing.
-GDS_REF ?=
-GDS_NEW ?=
-GDS_REPORT ?= $(FLOW_WORK)/checks/gds_compare.rpt
-GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-gds-compare:
-	@test -n "$(GDS_REF)" || { echo "gds-compare: FAIL set GDS_REF to the base release's GDS"; exit 1; }
-	@test -n "$(GDS_NEW)" || { echo "gds-compare: FAIL set GDS_NEW to the changed GDS"; exit 1; }
-	$(GDS_PYTHON) scripts/gds_layer_compare.py $(GDS_REF) $(GDS_NEW) fac_slice $(GDS_REPORT)
-
-# Show the comparison failing on a copy of GDS_REF with one cell moved by a
-# site and on a missing file, and passing on GDS_REF itself and on a copy
-# with one Metal2 shape added
-GDS_SELFTEST ?= $(SELFTEST)/gds
-GDS_COMPARE = $(GDS_PYTHON) scripts/gds_layer_compare.py $(GDS_REF)
-gds-compare-selftest:
-	@test -n "$(GDS_REF)" || { echo "gds-compare-selftest: FAIL set GDS_REF to a final GDS of the block"; exit 1; }
-	@mkdir -p $(GDS_SELFTEST)
-	$(GDS_PYTHON) tests/cases/gds_moved_cell.py $(GDS_REF) $(GDS_SELFTEST)/moved_cell.gds $(GDS_SELFTEST)/extra_metal2.gds
-	$(GDS_COMPARE) $(GDS_REF) > $(GDS_SELFTEST)/same.log 2>&1
-	grep -q '^gds_layer_compare: PASS no layer differs' $(GDS_SELFTEST)/same.log
-	! $(GDS_COMPARE) $(GDS_SELFTEST)/moved_cell.gds > $(GDS_SELFTEST)/moved_cell.log 2>&1
-	grep -q '^gds_layer_compare: FAIL base layers differ: Activ.drawing 1/0, .*cell instances moved 1, removed 0, added 0' \
-	  $(GDS_SELFTEST)/moved_cell.log
-	$(GDS_COMPARE) $(GDS_SELFTEST)/extra_metal2.gds > $(GDS_SELFTEST)/extra_metal2.log 2>&1
-	grep -q '^gds_layer_compare: PASS only metal and via layers differ: Metal2.drawing 10/0 (' $(GDS_SELFTEST)/extra_metal2.log
-	grep -q '^ 10/0 *Metal2.drawing *metal *0 *1 ' $(GDS_SELFTEST)/extra_metal2.log
-	rm -f $(GDS_SELFTEST)/missing.gds
-	! $(GDS_COMPARE) $(GDS_SELFTEST)/missing.gds > $(GDS_SELFTEST)/missing.log 2>&1
-	grep -q '^gds_layer_compare: FAIL cannot compare: cannot read the changed GDS .*missing.gds' $(GDS_SELFTEST)/missing.log
-	@grep -h '^gds_layer_compare: \(PASS\|FAIL\)' $(GDS_SELFTEST)/same.log $(GDS_SELFTEST)/moved_cell.log \
-	  $(GDS_SELFTEST)/extra_metal2.log $(GDS_SELFTEST)/missing.log
-	@echo "gds-compare-selftest: the comparison failed on the moved cell and the missing file and passed on the same GDS and the added Metal2 shape, as it must"
-
 # The flow's open-net scan of an extraction (scripts/spef_open_nets.py, read
 # by flow/eco.tcl after each repair round) fails on a net split in two and on
 # a file that ends inside a net, and passes the joined net
@@ -565,21 +477,6 @@ spef-open-selftest:
 	python3 scripts/spef_open_nets.py tests/cases/spef_truncated.spef > $(SELFTEST_LOCAL)/spef_truncated.log; test $$? -eq 2
 	grep -q '^spef-open: FAIL .* ends inside net' $(SELFTEST_LOCAL)/spef_truncated.log
 	@echo "spef-open-selftest: the scan failed on the split net and on the truncated file, as it must"
-
-# Show the spare cover scan failing on a missing database and on one without
-# spares, and the planner refusing a list that the scan did not finish
-spare-cover-selftest: gpl
-	@mkdir -p $(SELFTEST_LOCAL)
-	openroad -python -no_splash -exit scripts/spare_cover.py $(SELFTEST_LOCAL)/missing.odb \
-	  $(SELFTEST_LOCAL)/spare_cover_missing.txt > $(SELFTEST_LOCAL)/spare_cover_missing.log 2>&1; test $$? -eq 2
-	grep -q '^spare_cover: FAIL cannot read .*missing.odb' $(SELFTEST_LOCAL)/spare_cover_missing.log
-	openroad -python -no_splash -exit scripts/spare_cover.py $(RESULTS)/2_floorplan.odb \
-	  $(SELFTEST_LOCAL)/spare_cover_floorplan.txt > $(SELFTEST_LOCAL)/spare_cover_floorplan.log 2>&1; test $$? -eq 2
-	grep -q '^spare_cover: FAIL no spare outputs found' $(SELFTEST_LOCAL)/spare_cover_floorplan.log
-	python3 -c 'import sys; sys.path.insert(0, "scripts"); import eco_diff; eco_diff.read_covered(sys.argv[1])' \
-	  tests/cases/spare_cover_truncated.txt > $(SELFTEST_LOCAL)/spare_cover_truncated.log; test $$? -eq 1
-	grep -q '^eco_diff: FAIL .* has no count line' $(SELFTEST_LOCAL)/spare_cover_truncated.log
-	@echo "spare-cover-selftest: the scan failed on the missing and the spare-free database, and the planner on the unfinished list, as it must"
 
 # Models and cases
 model:
@@ -613,9 +510,7 @@ bench-findings:
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
 	$(MAKE) spef-open-selftest
-	$(MAKE) base-checksum-selftest
 	$(MAKE) gpl
-	$(MAKE) spare-cover-selftest
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-chains
@@ -630,13 +525,6 @@ layout-image:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_image.tcl RUN_LOG_NAME_STEM=layout_image \
 	  IMAGE_ODB=$(ROUTED) IMAGE_PNG=$(abspath $(LAYOUT_IMAGE))
 
-# Picture of the metal change, its changed nets highlighted
-CHANGE_IMAGE ?= build/flow/change.png
-change-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(ROUTED) IMAGE_PNG=$(abspath $(CHANGE_IMAGE)) \
-	  IMAGE_NETS=$(FLOW_WORK)/reports/ihp-sg13g2/fac_slice/release_1_3/6_0_metal_change_nets.txt \
-	  openroad -gui -no_splash $(CURDIR)/scripts/change_image.tcl
-
 # The whole sign-off: the flow to GDS, the sign-off command on every check,
 # mode and corner, and the project's own checks. Every step runs even when
 # one before it fails. The sign-off command runs in the background (its
@@ -650,13 +538,12 @@ change-image:
 SIGNOFF_OUT ?= build/signoff/full
 # Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
-signoff: change
+signoff: finish
 	@status=0; mkdir -p $(dir $(SIGNOFF_OUT)); rm -f $(SIGNOFF_OUT).log; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & pid=$$!; \
 	for check in "check-floorplan PLACED=$(RESULTS)/3_place.odb" "check-chains PLACED=$(ROUTED) CHAINS=$(ROUTED_CHAINS)" \
 	  "check-hold-area" xcheck xcheck-netlist xcheck-final "check-ir IR_ODB=$(ROUTED) IR_SPEF=$(ROUTED_SPEF)" gatesim-final \
-	  shift-sim "gds-compare GDS_REF=$(RESULTS)/6_final.gds GDS_NEW=$(CHANGE_RESULTS)/6_final.gds" \
-	  "gds-compare-selftest GDS_REF=$(RESULTS)/6_final.gds" \
+	  shift-sim \
 	  "spare-report SPARE_ODB=$(ROUTED)" spare-report-selftest; do \
 	  if $(MAKE) --no-print-directory $$check ROUTED_STAGE=; then echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check"; status=1; fi; \

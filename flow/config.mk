@@ -9,17 +9,7 @@ export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = fac_slice
 export DESIGN_NICKNAME = fac_slice
 DESIGN_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
-
-# Build the base layers from release 1.2's RTL, kept beside the current RTL
-# in the same file order, so that the base variant stays release 1.2's layout.
-# The metal-only variant synthesizes the current RTL.
-FLOW_VARIANT ?= base
-RELEASE_1_2_UNITS = fac_control fail_dispatch live_path fac_slice
-ifeq ($(FLOW_VARIANT),release_1_3)
-export VERILOG_FILES ?= $(DESIGN_FILES)
-else
-export VERILOG_FILES ?= $(foreach file,$(DESIGN_FILES),$(if $(filter $(basename $(notdir $(file))),$(RELEASE_1_2_UNITS)),$(PROJECT_DIR)/rtl/release_1_2/$(notdir $(file)),$(file)))
-endif
+export VERILOG_FILES = $(DESIGN_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/fac_slice.sdc
 export NUM_CORES = 8
 export OR_SEED = 7
@@ -41,7 +31,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
 # Map at the slow corner, keep every unit as a module so that cells carry
-# their unit's name, and take the ABC script that maps for delay.
+# their unit's name, and take the ABC script that maps for area.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
@@ -137,11 +127,6 @@ export ECO_HOLD_SLACK_MARGIN = 0.1
 export ECO_CELL_PAD_IN_SITES = 1
 export ECO_ROUTE_LAYERS_TCL = $(FASTROUTE_TCL)
 export ECO_ROUTE_ADJUST_TCL = $(PRE_GLOBAL_ROUTE_TCL)
-
-# Metal-only change of release 1.3
-export METAL_CHANGE_UPPER_ADJUSTMENT = 0.9
-export METAL_CHANGE_ROUTE_ITERATIONS = 8
-export METAL_CHANGE_ROUTE_ATTEMPTS = 2
 
 # Stamps
 # ORFS rebuilds a stage when its netlist, constraints or views change, but not
