@@ -168,8 +168,9 @@ Registers
        set gets no live entry. Bitmap, counters and records are updated as
        usual.
 
-A write to any other index is ignored and counted in ``error_count``. Bits
-above those listed are ignored, and you must write them as 0. Bit ``[2]`` of
+A write of any value to any other index is ignored and counted in
+``error_count``. In a write to ``site_id`` or ``live_ctrl``, bits above those
+listed are ignored, and you must write them as 0. Bit ``[2]`` of
 ``live_ctrl`` is new in release 1.3. Release 1.2 ignores it, so a write of 4
 or more suppresses new fails only from release 1.3 on. A register write applies to every fail
 accepted after it, and to none accepted on the same edge or before it.
@@ -220,13 +221,15 @@ States
    * - 0
      - IDLE
      - Ready. Entered at reset. Fails are dropped and counted in
-       ``drop_count``. SWEEP is an error.
+       ``drop_count``. SWEEP is an error and clears no counter.
    * - 1
      - INSERT
      - Ready. Fails are merged into the bitmap and tagged.
    * - 2
      - CLEAR
-     - Not ready. Ends at most 512 cycles after it takes effect.
+     - Not ready. The lanes rise again at the 512th edge after the transfer
+       of CLEAR, a few edges later while older fails are still being
+       written.
    * - 3
      - LOAD
      - Not ready. Ends after the 1,024th bulk input beat.
@@ -236,10 +239,15 @@ States
        ``rec_last`` has transferred (records flag set), and the 1,024th
        unload beat has transferred (unload flag set).
 
-CLEAR, LOAD and SWEEP close both lanes and end by themselves in INSERT. A
-CLEAR or LOAD may be given in any state in which the lanes are ready. STATUS
-and CONFIG are taken in every state in which the lanes are ready and leave the
-state as it is.
+In IDLE and INSERT a lane can fall not ready for a few cycles while its
+two-word buffer is full, after a bank conflict for example, and both lanes
+fall not ready while the live FIFO is nearly full.
+
+CLEAR, LOAD and SWEEP close both lanes and end by themselves in INSERT. After
+LOAD or SWEEP the lanes rise at the edge after the one at which the command
+ends. A CLEAR or LOAD may be given in any state in which the lanes are ready.
+STATUS and CONFIG are taken in every state in which the lanes are ready and
+leave the state as it is.
 
 Order of lane words
 -------------------
@@ -369,16 +377,25 @@ a status word include exactly the words accepted before the edge at which
 STATUS transferred, on both lanes, the fail of the other lane on that same
 edge, and a lane 0 word other than a fail on that edge. A reserved word or
 error on lane 1 on the STATUS edge of lane 0 is counted in the next status
-word. This holds whether the tags leave before or after the status word. A status
-word follows every tag of the fails accepted before STATUS, and goes out in a
-cycle in which no tag word is ready to go out.
+word. This holds whether the tags leave before or after the status word.
+
+A status word follows every tag of the fails accepted before STATUS. It waits
+in a queue of four status words and enters the live stream, behind any words
+that wait in the live FIFO, in a cycle in which no tag word enters it. A
+steady stream of tag words therefore holds it back for as long as the stream
+lasts. Status words leave in the order in which their STATUS words took
+effect. A STATUS waits while four status words are queued.
 
 Latency. The latency of a fail is counted from the edge at which it transfers
 on its lane to the edge at which its tag word transfers. It is at most 7
 cycles when the fail has no bank conflict with an older fail, the live FIFO is
-empty and ``live_ready`` is high. While ``live_ready`` is low, tag words are
-held in a FIFO of 512 words, and the lanes fall not ready in time that no tag
-is lost. The bench figure ``live_latency_cycles`` is this latency.
+empty and ``live_ready`` is high. A fail that waits behind an older fail of
+its own lane that a bank conflict delayed, or for the other fail of its
+same-word pair when a bank conflict delayed that one, counts as having a bank
+conflict. Waits for the other lane and for words other than fails stay within
+the bound. While ``live_ready`` is low, tag and status words are held in a FIFO
+of 512 words, and the lanes fall not ready once 496 words wait in the FIFO, so
+that no tag is lost. The bench figure ``live_latency_cycles`` is this latency.
 
 Throughput. Two fails a cycle, one on each lane, that never need the same bank
 in the same cycle are taken without a lane falling not ready, as long as the
@@ -439,8 +456,9 @@ the records of two sweeps are never queued together.
 Sweep time. With the records flag alone, ``rec_ready`` high and at most two
 runs ending in every 128-address step, the sweep takes at most 528 cycles from
 the transfer of SWEEP to the transfer of the record with ``rec_last``. A step
-with more runs takes one more cycle for every two further runs. The bench
-figure ``sweep_cycles`` is this time.
+with more runs takes one more cycle for every two further runs. These figures
+are for the two run extractors that the slice is built with. The bench figure
+``sweep_cycles`` is this time.
 
 You can expect about 595 cycles for a window with 1% of its addresses failing
 at random after a CLEAR, since about 72 cycles go to steps with three or more
@@ -457,7 +475,7 @@ lost. The bitmap macros keep their contents, but the slice treats them as
 unknown, so a CLEAR or LOAD is needed before an insertion. Memory BIST starts
 again if ``bist_mode`` is high.
 
-While ``rst_n`` is low every ``ready`` and ``valid`` output, ``bist_done`` and
+Hold ``rst_n`` low for at least one period of ``clk``. While ``rst_n`` is low every ``ready`` and ``valid`` output, ``bist_done`` and
 ``bist_fail`` are low. Let E1 be the first rising edge of ``clk`` at which
 ``rst_n`` is sampled high. The synchronizer releases the logic at E2.
 ``lane0_ready`` and ``lane1_ready`` rise at E3, so the first lane transfer can
@@ -533,11 +551,15 @@ Where requests meet
    * - CLEAR, LOAD or SWEEP on one lane, fail on the other, same edge
      - The fail is written and tagged first, in the insertion that the command
        ends.
-   * - Commands on both lanes, same edge
-     - Lane 0's takes effect first, lane 1's after it ends.
+   * - Words other than fails on both lanes, same edge
+     - Both take effect in one cycle, lane 0's first. After CLEAR, LOAD or
+       SWEEP on lane 0, lane 1's word takes effect when the command ends.
    * - STATUS during a burst of fails
-     - The status word leaves after the tags of older fails, in a cycle with
-       no tag word to send.
+     - The status word leaves after the tags of older fails. It enters the
+       live stream in a cycle with no tag word.
+   * - STATUS while ``live_ready`` is low
+     - The status word waits in the live FIFO with the tag words. Later
+       words, CLEAR, LOAD and SWEEP among them, do not wait for it.
    * - SWEEP against a stalled record port
      - The sweep fills the record FIFO, then waits. The lanes stay closed
        until ``rec_last`` transfers.

@@ -134,10 +134,26 @@ compare logic sees ready fall one cycle ahead of a full buffer. Every accepted
 word carries the edge at which it transferred as a small stamp. Dispatch looks
 at the heads of both lanes. Fails on different banks go out together. Fails on
 one word of one bank go out as one operation. Fails on different words of one
-bank go out one a cycle, oldest first, lane 0 on a tie. A configuration write
-or command waits at the head until every older fail, and every fail of the
-same edge on the other lane, has gone, and then until the bank pipelines have
-written them.
+bank go out one a cycle, oldest first, lane 0 on a tie. A head fail waits for
+the other lane's second entry only when that entry is a word other than a
+fail of its age or older, or a fail on the same bank that must go first.
+Lane 0's fail also waits for a same-age fail on its word there, so that a
+same-edge pair on one word leaves as one operation when a bank conflict has
+left lane 1 a fail behind. A configuration write or command waits at the head
+until every older fail, and every fail of the same edge on the other lane,
+has gone. CLEAR, LOAD and SWEEP then wait until the bank pipelines have
+written those fails. ``fac_control`` decodes the words other than fails at
+both heads in the same cycle and applies them in age order, lane 0 first on a
+tie, so that such words cost the fails behind them no cycle. Only a word
+behind CLEAR, LOAD or SWEEP waits for the command to end.
+
+A STATUS fixes the state, ``armed``, ``site_id`` and the two error counts of
+its status word when it is taken. A marker then travels with the fails of its
+cycle, and the insertion counters are added when it reaches the tag merge
+register, one cycle later when a fail of its age shares its cycle. The words
+wait in a queue of four and enter the live stream in a cycle without a tag
+word, through the live FIFO when words wait there, so a held live stream
+holds back no command.
 
 .. list-table:: Live path, edge by edge
    :header-rows: 1
@@ -199,7 +215,8 @@ takes the i-th run end by a prefix count over the run-end vector, so the
 extractors work side by side. Its start is the class change before the end,
 or the start of the run carried open from the previous step. A step with at
 most N ending runs takes one cycle, and a step with more holds the step for
-one more cycle per N further runs. ``run_packer`` packs the entries densely
+one more cycle per M further runs, where M is the smaller of N and four,
+because ``run_packer`` writes one record of four entries a cycle. ``run_packer`` packs the entries densely
 into 128-bit records and ``rec_path`` writes them into the record FIFO, which
 a bypass skips when it is empty.
 
@@ -1130,7 +1147,8 @@ Size
 ----
 
 The first full synthesis with two run extractors (the flow's synthesis,
-delay-mapping ABC script, slow corner, hierarchy kept) gives these counts.
+area-mapping ABC script that ``ABC_AREA = 1`` selects, slow corner, hierarchy
+kept) gives these counts.
 Buffers that ABC inserts are counted here and removed before floorplanning.
 ``sweep_ctrl`` includes its eight ``head_word`` instances.
 
@@ -1235,7 +1253,7 @@ on an estimate of 1,500 cells for ``sweep_ctrl``. It holds a buffer of five
 steps of 256 bits (1,280 flops), because the bank read takes three cycles and
 a step that holds more runs is known only after the class stage, so five steps
 can be in flight when the issue stops. Each extractor's 128-position selection
-and encoders map to about 3,200 cells with the delay-mapping script. The
+and encoders map to about 3,200 cells with the area-mapping script. The
 design is therefore about 1.25 times the planned size of 30,000, within the
 ceiling of twice the estimate that the limits set. No function was cut and
 nothing was added to reach a size.
