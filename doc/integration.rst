@@ -273,12 +273,13 @@ Scan
 
 Every register is a scan flop in one of 16 chains, four chains in each of four
 shift groups. Enter scan with ``rst_n`` low and ``scan_clk`` held low. Raise
-``test_mode``, keep ``bist_mode`` low, drive every functional input low and
-set ``scan_enable`` high. Then release ``rst_n`` and start ``scan_clk``. With
-``test_mode`` high, ``rst_n`` reaches the registers without the synchronizer,
-so hold it high while ``scan_clk`` runs. Hold the functional inputs low for as
-long as ``test_mode`` is high, because the scan modes are timed that way. The
-functional outputs are not strobed in the scan modes.
+``test_mode``, keep ``bist_mode`` low and set ``scan_enable`` high. Then
+release ``rst_n`` and start ``scan_clk``. With ``test_mode`` high, ``rst_n``
+reaches the registers without the synchronizer, so hold it high while
+``scan_clk`` runs. The functional inputs need no fixed level in the scan
+modes. They are timed there against the group 0 edge, allowed 1 ns outside
+the block, as the functional outputs are, and the tester does not strobe the
+outputs.
 
 .. table:: Shift groups
 

@@ -1060,15 +1060,16 @@ Metal-only change
 ~~~~~~~~~~~~~~~~~
 
 Release 1.3 adds bit ``[2]`` of ``live_ctrl`` (``suppress_new``) on release
-1.2's layout, by changing metal and via masks only. Release 1.2's four
-changed units are kept in ``rtl/release_1_2`` and the base variant of the
-flow reads them in place of the current ones, in the same file order, so that
-``make finish`` still builds release 1.2's layout. Its synthesized database
-is byte for byte that of run r23 (a synthesis of the base variant from
-these files, compared by checksum). The ``release_1_3`` variant synthesizes
-the current RTL, and ``make change`` makes its layout from release 1.2's
-final database in one scripted stage (``flow/metal_change.tcl``), followed
-by the stock final report and GDS steps.
+1.2's layout, by changing metal and via masks only. It did not close on
+metal alone (run r29), and release 1.4 lays the current RTL out again, so
+the stage below is outside the build. Its files stay in the tree and run at
+commit f82830f. There release 1.2's four changed units are kept in
+``rtl/release_1_2`` and the base variant of the flow reads them in place of
+the current ones, in the same file order, so that ``make finish`` builds
+release 1.2's layout. The ``release_1_3`` variant synthesizes the current
+RTL, and ``make change`` makes its layout from release 1.2's final database
+in one scripted stage (``flow/metal_change.tcl``), followed by the stock
+final report and GDS steps.
 
 The new bit is carried in registers of its own (``live_ctrl[2]``,
 ``dispatch_suppress_new`` and ``carry_suppress_new``), so that every register
@@ -1119,10 +1120,11 @@ passed both checks but did not close on metal alone: six nets broke the
 antenna rule, the detailed router laid 97 unchanged nets again and left 32
 nets open, clock trunks with the double-width rule among them, and a lane 1
 path through a spare in another cluster missed setup by 0.462 ns (runs, trial m1). The spare clusters
-have no antenna diode, while release 1.2 relies on 1,049. The next
-base-layer build needs a diode in each cluster, more than one spare flop in
-the clusters of the live path, dispatch and control, and a routing step that
-holds unchanged nets.
+have no antenna diode, while release 1.2 relies on 1,049. A metal-only
+change on a later base-layer build needs a diode in each cluster, more than
+one spare flop in the clusters of the live path, dispatch and control, and a
+routing step that holds unchanged nets. Release 1.4 keeps release 1.2's
+cluster mix, so none of these is in it.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1142,6 +1144,13 @@ test, stated in its commit and in the run records.
 The first change after freeze is the ``suppress_new`` bit of ``live_ctrl``
 for release 1.3, by change request: in a retest insertion, new fails would
 only fill the live stream. The RTL is frozen again with it.
+
+The second change mends lane control and dispatch (interface, Order of lane
+words and Live stream), on failing bench cases: LOAD and SWEEP behind STATUS
+words waited for a held live stream, words other than fails cost the fails
+behind them cycles, a fail waited for the other lane's second entry on
+another bank, and same-edge pairs on one word left in two tag words.
+Release 1.4 carries it on a new layout.
 
 Size
 ----

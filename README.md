@@ -279,26 +279,20 @@ and counts them by kind, on the placed database by default (`SPARE_ODB=`
 names another). `make xcheck-final` runs the four-state reset check on the
 final netlist.
 
-`make change` builds release 1.2's layout (the base variant, from
-`rtl/release_1_2` and the unchanged units), checks that its final database
-has the checksum of release 1.2's signed-off database (`make base-checksum`,
-against `flow/release_1_2.md5`, run r28's checksum; run r29 passed it),
-synthesizes the current RTL in
-the `release_1_3` variant and makes the metal-only change on release 1.2's
-final database, then its final report and GDS. `make gds-compare
-GDS_REF=... GDS_NEW=...` compares two GDS files layer by layer and fails on
-any difference outside the metal and via layers or any moved, added or
-removed instance; `make gds-compare-selftest GDS_REF=...` shows it failing
-on a moved cell. `make change-image` draws the changed nets.
-`make base-checksum-selftest` shows that check failing on a changed and on
-a missing file, and `make spef-open-selftest` shows the repair rounds' scan
-for open nets in an extraction failing on a split net and a truncated file.
-`make spare-cover-selftest` shows the metal-only change's scan for spare
-outputs under held Metal2 wires failing on a missing database and on one
-without spares, and its planner refusing an unfinished list (all three in
-`make test`). `make suppress-mutants` runs the 52 mutants of the `suppress_new` logic
-through every bench run, and `make bench-findings` runs the two cases of the
-open bench finding (it fails while the finding is open).
+`make spef-open-selftest` shows the repair rounds' scan for open nets in an
+extraction failing on a split net and a truncated file (in `make test`).
+`make suppress-mutants` runs the 52 mutants of the `suppress_new` logic
+through every bench run. `make bench-findings` runs the cases of bench
+findings kept outside the sign-off bench (the two `pair_backlog` cases).
+
+Release 1.3's metal-only change is outside the build and CI. Its scripts
+stay in the tree: `flow/metal_change.tcl`, `flow/netlist_dump.tcl`,
+`scripts/eco_diff.py`, `scripts/spare_cover.py`, `scripts/change_image.tcl`
+and `scripts/gds_layer_compare.py`, with release 1.2's four changed units in
+`rtl/release_1_2`, release 1.2's checksums in `flow/release_1_2.md5` and the
+self-test inputs in `tests/cases`. They run at commit f82830f, where `make
+signoff` builds release 1.2, checks its checksum and makes the change (run
+r29).
 
 `make clock-segments` breaks the functional clock tree into its segments at
 the slow corner, with the delay of each and the wire and layers of its nets,
