@@ -155,6 +155,8 @@ module fac_slice_tb;
   int planned_steps = 0;
   int planned_missed = 0;
   int tags_checked = 0;
+  int bounded_tags = 0;
+  int bounded_max = 0;
   int status_checked = 0;
   int records_checked = 0;
   int unload_checked = 0;
@@ -664,6 +666,9 @@ module fac_slice_tb;
                planned_steps);
     $display("checked %0d tag entries, %0d status words, %0d records, %0d unload beats, %0d load beats",
              tags_checked, status_checked, records_checked, unload_checked, load_beats);
+    if (bounded_tags != 0)
+      $display("%0d tags held to a latency bound, the longest %0d cycles after its fail", bounded_tags,
+               bounded_max);
     if (figure_sweep >= 0 || window_sweep >= 0) begin
       if (figure_sweep < 0 || sweep_time[figure_sweep] < 0 || window_sweep < 0
           || unload_end_ns < 0.0 || records_end_ns < 0.0 || segment_tags[1] == 0) begin
@@ -1033,6 +1038,11 @@ module fac_slice_tb;
       fail($sformatf("tag %s left %0d cycles after its fail, at most %0d allowed",
                      entry_text(item_value(item)[31:0]), latency, bound));
       return;
+    end
+    if (bound != 0) begin
+      bounded_tags++;
+      if (latency > bounded_max)
+        bounded_max = latency;
     end
     if (flags[F_FOLLOWS] && item_lane(item) == 1)
       check_follows(item);
