@@ -96,17 +96,22 @@ def dispatch_mutants():
 
 
 def control_mutants():
-    write = "? word[2:0] : live_ctrl;"
+    kept = "live_ctrl_next = live_ctrl;"
     load = "live_ctrl <= live_ctrl_next;"
     reset = "live_ctrl <= 3'd0;"
-    return [
-        ("fac_control.written_bit_stuck_0", "fac_control.sv", write, "? {1'b0, word[1:0]} : live_ctrl;"),
-        ("fac_control.written_bit_stuck_1", "fac_control.sv", write, "? {1'b1, word[1:0]} : live_ctrl;"),
-        ("fac_control.written_bit_inverted", "fac_control.sv", write, "? {~word[2], word[1:0]} : live_ctrl;"),
-        ("fac_control.kept_bit_stuck_0", "fac_control.sv", write,
-         "? word[2:0] : {1'b0, live_ctrl[1:0]};"),
-        ("fac_control.kept_bit_inverted", "fac_control.sv", write,
-         "? word[2:0] : {~live_ctrl[2], live_ctrl[1:0]};"),
+    mutants = []
+
+    # the value written by the first and by the second word of a cycle
+    for word, prefix in ((0, "written"), (1, "written_second")):
+        write = "live_ctrl_next = word[%d][2:0];" % word
+        for name, value in (("bit_stuck_0", "{1'b0, word[%d][1:0]}"), ("bit_stuck_1", "{1'b1, word[%d][1:0]}"),
+                            ("bit_inverted", "{~word[%d][2], word[%d][1:0]}")):
+            mutants.append(("fac_control.%s_%s" % (prefix, name), "fac_control.sv", write,
+                            "live_ctrl_next = %s;" % value.replace("%d", str(word))))
+    return mutants + [
+        ("fac_control.kept_bit_stuck_0", "fac_control.sv", kept, "live_ctrl_next = {1'b0, live_ctrl[1:0]};"),
+        ("fac_control.kept_bit_inverted", "fac_control.sv", kept,
+         "live_ctrl_next = {~live_ctrl[2], live_ctrl[1:0]};"),
         ("fac_control.register_bit_stuck_0", "fac_control.sv", load,
          "live_ctrl <= {1'b0, live_ctrl_next[1:0]};"),
         ("fac_control.register_bit_stuck_1", "fac_control.sv", load,
