@@ -1607,11 +1607,7 @@ def case_suppress():
         gap = 0
         pick = rng.random()
         if pick < 0.3:
-            # A pair on one word needs both lanes level, which a bank conflict
-            # before it can leave behind (the pair_backlog case), so the lanes
-            # drain first.
             a1 = a0 if pick < 0.15 else (a0 & ~15) | rng.randrange(8)
-            gap = 2
         elif pick < 0.4:
             a1 = a0 ^ 0x80
         else:
@@ -1675,8 +1671,8 @@ def case_suppress():
     case.status()
     case.drain()
 
-    # A STATUS marker holds the CONFIG behind it, so that a younger fail on
-    # the other lane waits and leaves in the cycle of the write.
+    # A CONFIG on the edge after a STATUS of its lane, each beside a fail on
+    # the other lane. The write applies from the edge after the CONFIG.
     case.phase("held write")
     for lane in (0, 1):
         for before, after in ((0, 4), (4, 0), (2, 6), (7, 3)):
@@ -1754,11 +1750,7 @@ def case_suppress():
         if pick < 0.88:
             w0 = case.fail(rng.choice(words) | rng.randrange(16)) if rng.random() < 0.9 else None
             w1 = case.fail(rng.choice(words) | rng.randrange(16)) if rng.random() < 0.9 or w0 is None else None
-            gap = rng.choice((0, 0, 0, 1, 3))
-            if w0 is not None and w1 is not None and (w0 ^ w1) & 0xFFF0 == 0:
-                # level the lanes ahead of a pair on one word (the pair_backlog case)
-                gap = 3
-            case.step(w0, w1, gap=gap)
+            case.step(w0, w1, gap=rng.choice((0, 0, 0, 1, 3)))
         elif pick < 0.96:
             control(rng.randrange(2), rng.randrange(8),
                     case.fail(rng.choice(words) | rng.randrange(16)) if rng.random() < 0.6 else None)
@@ -1840,6 +1832,48 @@ def case_suppress():
         case.status()
         case.config(fm.LIVE_CTRL, 0)
         case.drain()
+
+    # Five STATUS words beside a fail each while tags stream, so that the
+    # fifth waits for room in the status queue and holds the CONFIG behind
+    # it. The other lane's fails after the CONFIG wait too, and the first of
+    # them can leave in the cycle in which the write is taken. A lane 1 fail
+    # beside a lane 0 CONFIG leaves with it, so the CONFIG also comes alone.
+    case.phase("queued write")
+    for lane in (0, 1):
+        for before, after, beside in ((0, 4, True), (4, 0, True), (3, 7, False), (6, 2, False), (0, 4, False),
+                                      (5, 1, False)):
+            case.config(fm.LIVE_CTRL, before)
+            settle()
+            for k in range(5):
+                words = [None, None]
+                words[lane] = cmd(fm.STATUS)
+                words[1 - lane] = case.fail(fresh(k))
+                case.step(*words)
+            control(lane, after, case.fail(fresh(5)) if beside else None)
+            for k in range(3):
+                words = [None, None]
+                words[1 - lane] = case.fail(fresh(6 + k % 2))
+                out = case.step(*words)
+                assert len(tags_of(out)) == (0 if after & 4 else 1)
+            settle()
+
+    # two words other than fails on one edge, the second a write of live_ctrl
+    case.phase("two writes")
+    for lane in (0, 1):
+        for other in (fm.config_word(fm.SITE_ID, 0x3D), cmd(fm.STATUS), fm.reserved_word(0x777),
+                      fm.config_word(fm.LIVE_CTRL, 3)):
+            for value in (4, 0, 5, 2):
+                words = [None, None]
+                words[lane] = fm.config_word(fm.LIVE_CTRL, value)
+                words[1 - lane] = other
+                case.step(*words)
+                out = case.step(case.fail(fresh(value)), case.fail(fresh(value + 4)))
+                settled = value if lane else (3 if other == fm.config_word(fm.LIVE_CTRL, 3) else value)
+                assert len(tags_of(out)) == (0 if settled & 4 else 2)
+                settle()
+    case.config(fm.LIVE_CTRL, 0)
+    case.status()
+    case.drain()
 
     # let a late tag of a suppressed fail show before the run ends
     case.wait(16)
