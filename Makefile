@@ -501,14 +501,17 @@ suppress-mutants-selftest:
 	@grep '^bench_probe: \(SURVIVED\|FAIL\)' build/bench_probe/selftest.log
 	@echo "suppress-mutants-selftest: the probe failed without the suppress run, as it must"
 
-# Cases of open findings, outside the sign-off bench. This fails while any
-# finding is open.
+# Cases of bench findings, outside the sign-off bench: the split pairs after a
+# bank conflict, and one run for each dispatch fault whose cases the sign-off
+# runs also hold
 bench-findings:
-	python3 scripts/bench_probe.py --out build/bench_probe/findings runs +test=pair_backlog_address +test=pair_backlog_slots
+	python3 scripts/bench_probe.py --out build/bench_probe/findings runs +test=pair_backlog_address +test=pair_backlog_slots \
+	  +test=stalled_status +test=control_latency +test=other_bank +test=split_pairs
 
 # What CI runs on every landing
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
+	$(MAKE) bench-findings
 	$(MAKE) spef-open-selftest
 	$(MAKE) gpl
 	$(MAKE) early

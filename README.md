@@ -282,8 +282,12 @@ final netlist.
 `make spef-open-selftest` shows the repair rounds' scan for open nets in an
 extraction failing on a split net and a truncated file (in `make test`).
 `make suppress-mutants` runs the 52 mutants of the `suppress_new` logic
-through every bench run. `make bench-findings` runs the cases of bench
-findings kept outside the sign-off bench (the two `pair_backlog` cases).
+through every bench run. `make bench-findings` (in `make test`) runs the
+cases of bench findings one run each: the two `pair_backlog` cases, which
+the sign-off runs do not hold, and the four groups of lane control and
+dispatch cases (`stalled_status`, `control_latency`, `other_bank`,
+`split_pairs`), which the sign-off runs `live_stall`, `commands` and `march`
+also hold.
 
 Release 1.3's metal-only change is outside the build and CI. Its scripts
 stay in the tree: `flow/metal_change.tcl`, `flow/netlist_dump.tcl`,
