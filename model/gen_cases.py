@@ -1875,6 +1875,20 @@ def case_suppress():
     case.status()
     case.drain()
 
+    # A word other than a fail beside a STATUS on lane 1, after three or four
+    # STATUS words that wait behind a stream of tags. The word is taken at
+    # once, and the STATUS only while the status queue has room for it.
+    case.phase("pair at the status queue")
+    for first in (fm.config_word(fm.SITE_ID, 0x5A), fm.reserved_word(0x123), cmd(fm.STATUS)):
+        for queued in (3, 4):
+            for k in range(queued):
+                case.step(cmd(fm.STATUS), case.fail(fresh(k)))
+            case.step(first, cmd(fm.STATUS))
+            case.step(case.fail(fresh(6)), case.fail(fresh(7)))
+            settle()
+    case.status()
+    case.drain()
+
     # let a late tag of a suppressed fail show before the run ends
     case.wait(16)
     case.end()
