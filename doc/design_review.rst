@@ -368,5 +368,8 @@ the build folder, since the build's results are not kept between machines;
 the frozen check and ``make gds-compare`` read that rebuilt database once it
 has passed. Release 1.2 is signed off by run r28 (commit c4626ac), and
 ``flow/release_1_2.md5`` holds the checksum of that run's ``6_final.odb``;
-trial m5 ran the change on that database (runs, trial m5). No closing run
-of release 1.3 has yet rebuilt the base from this branch and checked it.
+trial m5 ran the change on that database (runs, trial m5). Run r29, the
+closing run of release 1.3, rebuilt the base and passed the checksum.
+Release 1.3 did not close on metal alone, and release 1.4 lays the current
+RTL out again, so the stage and the checks of rows 14 to 22 that belong to
+it run at commit f82830f and are outside the build.
