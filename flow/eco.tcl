@@ -790,7 +790,14 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # e2 on run r25's route). So design repair runs in the first round, and
   # in a later one only after timing repair, with the two smallest buffers
   # barred; a later round otherwise mends only what its extraction shows.
-  set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+  # Delay cells are barred from design and setup repair too. In run r30 the
+  # design repair of the first two rounds built fanout trees of
+  # sg13g2_dlygate4sd3_1 (0.83 ns a stage, four stages on the worst path of
+  # round 2), and the first round's setup repair laid chains of up to 12
+  # sg13g2_buf_1 rebuffers on the sweep_ctrl paths, so the rounds diverged
+  # from -0.807 ns to -1.351 ns. Hold repair keeps the delay cells.
+  set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
+  set setup_barred [get_lib_cells {*/sg13g2_buf_1 */sg13g2_dlygate*}]
   set repair_timing_ran 0
   if { $eco_round == 1 } {
     set_dont_use $small_buffers
@@ -817,7 +824,9 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # routed (a trial on run r25's route); run r25's third round went the
   # same way to -0.152 ns.
   if { $eco_round == 1 || $setup_before < 0.0 } {
+    set_dont_use $setup_barred
     log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
+    unset_dont_use $setup_barred
     set repair_timing_ran 1
   } else {
     puts [format "ECO round %d: setup met on the extraction (%.3f ns), no setup repair" $eco_round $setup_before]
