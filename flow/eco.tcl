@@ -706,6 +706,59 @@ proc eco_split_open_ties { block open round } {
   return $again
 }
 
+# Take out the chains of single-load repeaters on the failing setup paths of
+# the extraction: every buffer whose input comes from a buffer, whose output
+# drives one pin, and which lies within 30 um of both. Repair on placement
+# estimates laid such chains of
+# eight to twelve buf_1 or buf_2 within 50 um of each other on the sweep_ctrl
+# vec_pair paths, 0.11 to 0.2 ns a stage once routed (run r31, round 2).
+proc eco_remove_chains { round } {
+  set block [ord::get_db_block]
+  set reach [expr { 30 * [$block getDbUnitsPerMicron] }]
+  set chain [dict create]
+  foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0.0] {
+    set previous "NULL"
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" } {
+        set previous "NULL"
+        continue
+      }
+      set inst [$iterm getInst]
+      set net [$iterm getNet]
+      set buffer [string match sg13g2_buf_* [[$inst getMaster] getName]]
+      if { $buffer && $previous ne "NULL" && ![$inst isDoNotTouch] && $net ne "NULL" && ![$net isDoNotTouch] &&
+           [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0 } {
+        # A repeater that bridges a distance stays
+        set load [lindex [lmap other [$net getITerms] { expr { [$other getInst] eq $inst ? [continue] : [$other getInst] } }] 0]
+        lassign [$inst getLocation] x y
+        lassign [$previous getLocation] previous_x previous_y
+        lassign [$load getLocation] load_x load_y
+        if { abs($x - $previous_x) + abs($y - $previous_y) <= $reach && abs($x - $load_x) + abs($y - $load_y) <= $reach } {
+          dict set chain [$inst getName] [get_cells -of_objects $pin]
+        }
+      }
+      set previous [expr { $buffer ? $inst : "NULL" }]
+    }
+  }
+
+  # remove_buffers with no instance takes out every buffer, so the list is
+  # made of the path's own objects and the count is checked
+  if { [dict size $chain] } {
+    set count [llength [$block getInsts]]
+    remove_buffers {*}[dict values $chain]
+    if { [llength [$block getInsts]] != $count - [dict size $chain] } {
+      utl::error FLW 975 "Taking out [dict size $chain] chained repeaters removed [expr { $count - [llength [$block getInsts]] }] cells."
+    }
+  }
+  puts "ECO round $round: [dict size $chain] chained repeaters within 30 um of their neighbours taken out of the failing setup paths"
+}
+
 # The rounds
 if { ![string is integer -strict $::env(ECO_ROUNDS)] || $::env(ECO_ROUNDS) < 1 } {
   utl::error FLW 979 "ECO_ROUNDS is $::env(ECO_ROUNDS), not a count of one or more."
@@ -823,9 +876,19 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # from its net (0.418 ns on scan_enable), and setup read -0.133 ns once
   # routed (a trial on run r25's route); run r25's third round went the
   # same way to -0.152 ns.
+  # From the second round on, setup repair sizes, swaps and removes but adds
+  # no buffer, since its buffers came out slower once routed (run r31: round
+  # 2 took the worst path from -0.462 ns to -0.774 ns through a new chain).
   if { $eco_round == 1 || $setup_before < 0.0 } {
     set_dont_use $setup_barred
-    log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
+    if { $setup_before < 0.0 } {
+      eco_remove_chains $eco_round
+    }
+    if { $eco_round == 1 } {
+      log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
+    } else {
+      log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -skip_buffering -verbose
+    }
     unset_dont_use $setup_barred
     set repair_timing_ran 1
   } else {
