@@ -82,7 +82,9 @@ SPARE_ODB ?= $(PLACED)
 spare-report: gpl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report SPARE_ODB=$(SPARE_ODB)
 
-# Show the spare report failing on a spare in use with an open input
+# Show the spare report failing on a spare in use with an open input. Its
+# input is a metal-only change's database, in which a spare is in use, so it
+# runs with the change at commit f82830f and not in make signoff.
 spare-report-selftest: $(ROUTED_STAGE)
 	@mkdir -p $(SELFTEST)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_used_undriven.tcl RUN_LOG_NAME_STEM=selftest_spare_build \
@@ -547,7 +549,7 @@ signoff: finish
 	for check in "check-floorplan PLACED=$(RESULTS)/3_place.odb" "check-chains PLACED=$(ROUTED) CHAINS=$(ROUTED_CHAINS)" \
 	  "check-hold-area" xcheck xcheck-netlist xcheck-final "check-ir IR_ODB=$(ROUTED) IR_SPEF=$(ROUTED_SPEF)" gatesim-final \
 	  shift-sim \
-	  "spare-report SPARE_ODB=$(ROUTED)" spare-report-selftest; do \
+	  "spare-report SPARE_ODB=$(ROUTED)"; do \
 	  if $(MAKE) --no-print-directory $$check ROUTED_STAGE=; then echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check"; status=1; fi; \
 	done; \
