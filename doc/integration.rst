@@ -391,52 +391,65 @@ of run r22, has no spare cells. Release 1.2, signed off by run r28 (commit
 c4626ac), holds 87 clusters of them (1,480 cells with the tie cell
 ``spare_sweep_rec_6_tielo4`` that a repair round added where a tie net's
 extraction left two spare pins apart; 1.70% of the standard-cell area, the
-farthest register 200.5 um from a cluster).
+farthest register 200.5 um from a cluster). Release 1.4's layout (run r31) holds 89
+clusters (1,514 cells with the tie cell ``spare_bulk_in_0_tielo4`` of a
+repair round; 1.71% of the standard-cell area, the farthest register
+198.2 um from a cluster), none of them in use.
 
-Release 1.2
------------
+Releases
+--------
 
-Release 1.2 is the RTL of release 1.1 laid out again with the spare cells,
-signed off by run r28 (``make signoff`` from a clean clone of commit
-c4626ac). For the chip it has the same outline, pins, pin order, supply
-taps and ports as release 1.1; every mask differs, since cells moved. The
-figures of this guide come from run r22 (release 1.1) unless named; those
-of release 1.2 that differ are:
+Release 1.4 is the current RTL laid out again (runs, release 1.4). For the
+chip it has the same outline, pins, pin order, supply taps and ports as
+releases 1.1 and 1.2, and every mask differs, since cells moved. Against
+release 1.2 it changes the following at the ports:
+
+- Bit ``[2]`` of ``live_ctrl`` (``suppress_new``) takes effect (interface,
+  Registers and Live stream).
+- Status words wait in the live stream, through the live FIFO, so CLEAR,
+  LOAD and SWEEP behind STATUS words go ahead while ``live_ready`` is low.
+- Words other than fails on both lanes take effect in one cycle, a fail
+  passes the other lane's second entry when that entry needs another bank,
+  and a same-edge pair on one word leaves in one tag word. Fails without a
+  bank conflict meet the 7-cycle latency behind such words.
+- The scan modes time the functional inputs, so they need no fixed level
+  while ``test_mode`` is high.
+
+Release 1.4 is **not signed off**. Its closing run r31 misses setup by
+1.073 ns at the slow corner in func and bist, on four paths inside
+``sweep_ctrl``, and one spare tie net is left without parasitics. Routing,
+LVS, DRC, antennas, electrical, clocks, IR, the shift and capture modes and
+every check of the project's own pass. Until it closes, integrate release
+1.2. The figures of this guide come from releases 1.1 and 1.2; those of
+release 1.4 that differ are:
 
 =============================================  ==============  ==============
-Figure                                         Run r22 (1.1)   Run r28 (1.2)
+Figure                                         Run r28 (1.2)   Run r31 (1.4)
 =============================================  ==============  ==============
-Setup slack, every mode and corner             +0.060 ns       +0.234 ns
-Hold slack, every mode and corner              +0.068 ns       +0.029 ns
-Insertion delay, functional, slow              2.784 ns        2.684 ns
-Skew, registers and memory clock pins          0.553 ns        0.586 ns
-Closest stagger gap, fast                      2.397 ns        2.431 ns
-Static drop, records-only sweep, slow, VDD     14.73 mV        15.00 mV
-Hold buffers                                   2.13%           1.86%
+Setup slack, every mode and corner             +0.234 ns       -1.073 ns
+Hold slack, every mode and corner              +0.029 ns       +0.081 ns
+Insertion delay, functional, slow              2.684 ns        2.694 ns
+Skew, registers and memory clock pins          0.586 ns        0.557 ns
+D at the registers, slow (r22 for 1.2)         7.07-7.36 ns    7.04-7.38 ns
+D at the registers, fast (r22 for 1.2)         3.04-3.11 ns    3.02-3.12 ns
+Closest stagger gap, fast                      2.431 ns        2.496 ns
+Static drop, records-only sweep, slow, VDD     15.00 mV        15.31 mV
+Hold buffers                                   1.86%           2.06%
+Registers on the chains                        483 to 484      495 to 496
 =============================================  ==============  ==============
 
-Release 1.3 (metal only)
-------------------------
 
-Release 1.3 adds bit ``[2]`` of ``live_ctrl`` (``suppress_new``, interface,
-Registers and Live stream) on release 1.2's layout. For the chip nothing
-else changes: ports, pins, pin order, outline, placement and every base
-layer stay as release 1.2 has them, and the change rewires spare cells on
-the routing layers. The masks that differ are Metal1 to Metal5 and Via1 to
-Via4; TopMetal1, TopMetal2 and their vias are unchanged, and no cell moved
-(trial m7 and run r29, each against run r28's GDS). The new bit takes nine
-spare flops, 19 spare gates and, in trial m7's stage, 12 spare buffers as
-repeaters.
-
-Release 1.3 is **not signed off**. The closing run r29 (``make signoff``
-from a clean clone of commit a748de3) built release 1.2's layout again
-with run r28's checksum and made the change with trial m5's stage, which
-misses setup by 2.165 ns and leaves a short. The later stage of trial m7 (on
-run r28's database, not yet in a closing run) misses setup by 0.288 ns at
-the slow corner on 15 endpoints and leaves two changed nets over the
-antenna ratio on Metal4. Its routing, LVS and DRC are clean (runs, trials
-m5 to m9). Until release 1.3 closes, integrate release 1.2 (or release 1.1,
-which has no spare cells). There a write of bit ``[2]`` has no effect.
+Release 1.3 (the ``suppress_new`` bit by a metal-only change on release
+1.2's layout) was not signed off and is superseded by release 1.4. Release
+1.2 (run r28, commit c4626ac) and release 1.1 (run r22, commit 523ca18) are
+signed off. They have the four faults of lane control and dispatch that
+release 1.4 mends: LOAD and SWEEP behind STATUS words wait for as long as
+``live_ready`` is low, words other than fails cost the fails behind them up
+to seven cycles and a sweep up to twelve, a fail can wait a cycle for the
+other lane's entry on another bank, and a same-edge pair on one word can
+leave in two tag words. Their scan modes need every functional input held
+low while ``test_mode`` is high, and release 1.2 ignores bit ``[2]`` of
+``live_ctrl``.
 
 Hand-off views
 --------------

@@ -511,9 +511,8 @@ edge. It rises (capture to shift) from 22.0 ns after the capture edge until
 1.0 ns before the next rising edge, with ``scan_clk`` held low longer if the
 tester needs a wider window. Each window opens after the last group 3 edge
 has reached its registers at every corner: in shift that edge comes after the
-falling edge, the stagger step D of up to 6.4 ns and the tree of group 3, up
-to 23.4 ns after the rising edge at the slow corner, and in capture D is
-bypassed. Each window closes early enough for the change to reach every
+falling edge, the stagger step D and the tree of group 3, at most 23.4 ns
+after the rising edge at the slow corner, and in capture D is bypassed. Each window closes early enough for the change to reach every
 group 0 register and both select latches before the next rising edge. A later
 change can meet the closing edge of a select latch and cut a group clock
 pulse, and an earlier one can reach group 3 before its own edge.

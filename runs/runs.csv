@@ -28,3 +28,5 @@ r26,2026-12-25,"make signoff on commit 3bf8a0a (branch release-1.2) in a clean c
 r27,2026-12-25,"make signoff on commit 5cf8830 (branch release-1.2) in a clean clone beside the locked limits, one make call, eight threads",repair stage (stopped),,,,,,,52.04,"same detailed route as r24 and r25 (5_2_route.odb checksum equal); stopped in its first repair round because the pending rows it carried would have failed sign-off under nothing failing; no figures kept (logs lost with the machine); record in r28_release_1_2.rst"
 r28,2026-12-25,"make signoff on commit c4626ac (branch release-1.2) in a clean clone beside the locked limits, one make call, eight threads, then make views and signoff --release at 82673f6",GDS and whole sign-off,0.234,0.000,0.029,0,0,1053900,52.04,"release 1.2: repair rounds after the first mend only what their extraction shows (round 1: 44 capacitance buffers, setup met, 1 pin and 1 open tie net left; round 2: 3 capacitance buffers and a tie split, no design or timing repair); SIGNOFF PASS, 29 items, lock check in; own checks all pass: insertion 2.684 ns, skew 0.586 ns, largest tree spread before the balance 0.222 ns, closest stagger gap 2.431 ns fast, drop 1.39%, hold buffers 1.86%, chains 483 to 484; worst setup path sel_offset[31] to extractor 0 with 0.178 ns of skew against it; largest legalization moves 195.8 um (round 1, from a memory) and 12.8 um (round 2); 6_final.odb 659267387f36c0c9b8cd7ec4728d3244; 3 h 48 min; make views passes, signoff --release passes (30 items), release 1.2; record r28_release_1_2.rst"
 r29,2026-12-25,"make signoff SIGNOFF_ARGS=--record on commit a748de3 (branch main) in a clean clone beside the locked limits, one make call, eight threads, then make views and signoff --release on the same build",GDS and whole sign-off of release 1.3 (metal only),-2.165,-57.94,0.043,0,1,1053900,52.04,"closing run of release 1.3: base rebuilt equal to run r28 at every stage (6_final.odb 659267387f36c0c9b8cd7ec4728d3244, base-checksum pass); change made with trial m5's stage, final database equal to trial m5's (8bc734f3479a4e9ffa8e247876bcb04a); SIGNOFF OPEN, 26 passed, open: slack (bank1/tag_repeat[0] to live/tag_word[27], 54 endpoints), antenna (live/_0378_ 453.66), routing and lvs (Metal2 short eco_live__0393 with spare_bank6_1_tielo0_net); frozen, equiv, drc, gatesim pass; gds-compare pass (Metal1-5, Via1-4, 0 cells moved); own checks pass but shift-sim (3 joined-input spares not annotated by the simulator, check fixed after the run); 3 h 38 min; not signed off; record r29_release_1_3.rst"
+r30,2026-12-26,"make signoff SIGNOFF_ARGS=--record on commit 3aa6951 (branch main) in a clean clone beside the locked limits, one make call, eight threads",repair stage (stopped in round 3),-1.351,-10.752,-0.307,0,0,,52.39,"release 1.4 (current RTL laid out again): global route -0.448 ns, detailed route 0 violations in 43.5 min; repair rounds diverged (extraction after round 1 -0.807 ns, after round 2 -1.351 ns on 30 endpoints) through delay cells in fanout trees and buf_1 rebuffer chains; stopped at 08:32"
+r31,2026-12-26,"run r30's clone moved to commit 7f1d8cc (delay cells barred from design and setup repair), make signoff SIGNOFF_ARGS=--record from the repair stage on, eight threads, then make views and signoff --release",GDS and whole sign-off of release 1.4,-1.073,-2.428,0.081,0,0,1074079,52.39,"SIGNOFF FAIL, 27 passed; failed: slack (4 sweep_ctrl vec_pair endpoints, func and bist, slow) and parasitics (spare_sweep_ctrl_11_tielo0_net open after the last round); rounds -0.462, -0.774, -1.073 ns through buf_2 rebuffer chains; every own check passed but the spare report self-test (needs a spare in use)"

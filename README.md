@@ -6,171 +6,98 @@ of a memory-test processor. It keeps a two-bit history of every address of a
 from the compare logic, tags each fail new or recurring on the live stream
 within seven cycles, and at the end of an insertion sweeps the window into
 run-length records and a merged history for unload. It is built flat in IHP
-SG13G2 at 120 MHz with 37,335 synthesized cells, two run extractors and 14
+SG13G2 at 120 MHz with 38,282 synthesized cells, two run extractors and 14
 two-port SRAMs.
 
-![Layout of run r28, routed and filled](runs/r28_final.png)
+![Layout of run r31, routed and filled](runs/r31_final.png)
 
-Release 1.2, the RTL of release 1.1 laid out again with spare cells in the
-base layers, is **signed off** at commit c4626ac by run r28: `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of that commit, placed beside a
-copy of the locked limits, in one make call at eight threads, gave SIGNOFF
-PASS (29 items passed, the lock check among them), and every check of the
-project's own passed on the same database (runs/r28_release_1_2.rst). Its
-final database has the checksum 659267387f36c0c9b8cd7ec4728d3244
-(`6_final.odb`). `make views` on run r28's build passed (24 steps, about 7 min),
-and the release bars (`signoff run signoff/fac_slice.toml --release`, on
-the same build in the same clone, fast-forwarded to commit 82673f6, which
-adds only documents and records) gave SIGNOFF PASS with 30 items, the record
-of runs/signoff.csv compared among them.
+Release 1.4 is the current RTL: release 1.3's `suppress_new` bit of
+`live_ctrl`, and the mend of lane control and dispatch (interface, Order of
+lane words, Live stream and Where requests meet). Status words now wait in
+the live stream instead of holding commands back, words other than fails on
+both lanes take effect in one cycle, a fail passes the other lane's second
+entry when that entry needs another bank, and a same-edge pair on one word
+leaves in one tag word. The scan modes time the functional inputs against
+the group edges, so the chip need not hold them low. It is laid out again
+from scratch with release 1.2's floorplan, spare clusters and flow.
 
-Release 1.1 (commit 523ca18, run r22, no spare cells) was signed off before
-it, with its release bars passed. Release 1.0 (commit e36a41f, run r21) was
-not signed off: its clock tree missed 3.0 ns and 0.6 ns. Runs r23 to r26 on
-the spare-cell layout did not sign off (capacitance pins left by the repair
-rounds, then a third repair round that broke setup and routing); commits
-f6572b5 and 5cf8830 made the later repair rounds mend only what their own
-extraction shows, and run r28 carries them. Run r27, the same command on
-commit 5cf8830, was stopped in its first repair round because of stale
-pending rows.
+Release 1.4 is **not signed off**. Its closing run r31 (runs/r30_release_1_4.rst)
+is `make signoff SIGNOFF_ARGS=--record` from a clean clone beside a copy of
+the locked limits, at eight threads: run r30 at commit 3aa6951 built every
+stage through detailed routing and was stopped in its repair rounds, and
+run r31 is the same clone at commit 7f1d8cc, rebuilt from the repair stage
+on.
 
-Release 1.2 builds from the base variant of the flow (`make finish`), whose
-four units that release 1.3 changed are kept as release 1.2 has them in
-`rtl/release_1_2`; `make change` checks the base against
-`flow/release_1_2.md5` (`make base-checksum`) before it starts, so a base
-that differs from run r28's is never changed. Release 1.2 itself, with its own
-records, is rebuilt by `make signoff` on commit c4626ac (branch
-`release-1.2`), as run r28 did.
+- Sign-off gave SIGNOFF FAIL with 27 checks passed, among them routing,
+  antennas, LVS, DRC, equivalence, the bench on the final netlist (24 of
+  24), electrical, clocks, IR and the lock. Failed: setup -1.073 ns at the
+  slow corner in func and bist on four `sweep_ctrl` paths into
+  `vec_pair[7:9]`, and parasitics, for one spare tie net that the last
+  repair round left open. Shift and capture, now with the functional inputs
+  timed, meet setup and hold at both corners.
+- Every check of the project's own that `make signoff` runs passed
+  (floorplan, chains, hold area, four-state reset on the RTL and both
+  netlists, drop, BIST on the final netlist, shift simulation, clock tree,
+  stagger, `scan_enable` window, spare report), except the spare report's
+  self-test, which needs a database with a spare in use and has since left
+  the list.
+- `make views ROUTED_STAGE=` on run r31's build built every view; 22 of 24
+  steps passed, and the read-back of both SPEF files failed on the same
+  open spare tie net (one driver partially annotated).
+- The repair rounds moved the `vec_pair` paths away from closure
+  (-0.462, -0.774, -1.073 ns) by laying chains of `buf_2` rebuffers on
+  them. Trial t1 (commit de640a8) takes such chains out and adds no buffer
+  in setup repair after the first round. On run r30's detailed route its
+  rounds gave T1_FIGURES.
 
-Release 1.3 adds bit `[2]` of `live_ctrl` (`suppress_new`) by a metal-only
-change on release 1.2's layout (`make change`, plan, Metal-only change). The
-specification, review, RTL, model, cases and bench are done, and the RTL is
-frozen again with it. The change **does not close on metal alone**.
+Release 1.2 stays the signed-off release to integrate until release 1.4
+closes. Release 1.2 has the four lane control and dispatch faults below
+and needs the functional inputs held low in the scan modes. Release 1.4
+mends them, but at the slow corner its sweep paths need a clock period
+about 1.1 ns longer than 8.333 ns.
 
-- Closing run r29 (runs/r29_release_1_3.rst) ran `make signoff
-  SIGNOFF_ARGS=--record` from a clean clone of commit a748de3, beside a copy
-  of the locked limits, in one make call at eight threads, 3 h 38 min. It
-  rebuilt release 1.2 bit for bit (every stage database equal to run r28's,
-  base checksum passed), then made the change with that commit's stage
-  (trial m5's).
-  - Sign-off gave SIGNOFF OPEN with 26 checks passed, frozen, equivalence
-    with the new RTL and DRC among them. Open: setup -2.165 ns at the slow
-    corner, one Metal2 short (an LVS fault too) and one antenna net on
-    Metal4.
-  - The GDS comparison passed: only Metal1 to Metal5 and Via1 to Via4
-    differ, and no cell moved.
-  - `make views ROUTED_STAGE=` passed all 24 steps. The release bars
-    (`signoff run --release`) gave SIGNOFF FAIL with 27 passed, the record
-    among them. Failed: slack, antenna, routing and LVS.
-  - Every check of the project's own passed but the shift simulation, which
-    could not annotate three spare NOR2s used as inverters. Both inputs of
-    each sit on one net, which Icarus Verilog cannot annotate. The check's
-    netlist now gives a repeated input a wire of its own. Rerun with that
-    fix on run r29's database after the run, outside make, it passed at
-    both corners.
-- After run r29, the stage on main changed, in trials on run r28's
-  database (runs/m1_metal_change.rst, trials m6 to m9):
-  - A held spare tie net that shorts a changed net is laid again.
-  - Long changed nets get spare `buf_2` repeaters.
-  - The stage counts only each routing pass's own markers, since the
-    router repeats the earlier reports' markers.
-  - Trial m7 ran this stage before the marker count was fixed. Routing,
-    LVS, DRC, frozen, equivalence, the BIST on the final netlist and the
-    GDS comparison pass. Setup misses by 0.288 ns on 15 endpoints. Every one
-    of those paths runs through the release 1.2 cell `live/_1621_` and four
-    spare cells: two 1x gates and two `buf_2` repeaters. Two changed nets
-    are over the antenna ratio on Metal4.
-  - Trial m8 (gates placed by each input net's nearest point) was worse,
-    -0.562 ns, and was reverted.
-  - Trial m9 ran main's current stage (commit 930e088) on the same
-    database. Its final database is the same file as trial m7's, so trial
-    m7's sign-off figures hold for it. No closing run of this stage has been
-    made.
-- Setup has missed in six trials (m2 to m5, m7, m8) and in run r29. What the next spare
-  placement needs (spares near the live path, 2x and 4x drives, antenna
-  diodes) is in the run record.
+Release 1.3 (the `suppress_new` bit by a metal-only change on release 1.2's
+layout) did not close on metal alone: its closing run r29 (commit a748de3)
+missed setup by 2.165 ns and left a short and an antenna net
+(runs/r29_release_1_3.rst). It is superseded by release 1.4 and its stage is
+outside the build (below). Release 1.2 (commit c4626ac, run r28) and release
+1.1 (commit 523ca18, run r22) are signed off, with their release bars
+passed. Both have the four lane control and dispatch faults that release
+1.4 mends, and their scan modes need every functional input held low.
 
 ## Targets and results
 
-Figures come from run r22 unless another run is named. Run r22's commit
-differs from the commits after it only in documents and records. Figures
-marked as estimates rest on placement or global-routing parasitics.
+Figures come from run r31 (release 1.4, runs/r30_release_1_4.rst): `make
+signoff SIGNOFF_ARGS=--record` in a clean clone, first at commit 3aa6951
+(run r30, stopped in its repair rounds), then at commit 7f1d8cc from the
+repair stage on, 06:10 to 10:57 UTC on 26 December at eight threads. The
+commits after it change the repair rounds (trial t1), the suppress bench
+run and documents. Figures marked as estimates rest on placement or
+global-routing parasitics.
 
-| Target | Limit | Result | Source |
-| --- | --- | --- | --- |
-| Sparse sweep, records only | at most 528 cycles | 523 | bench `test=workload` |
-| Sweep at 1% random fail density | none (expected figure) | about 595 cycles | reference model, 200 windows |
-| Live latency without contention | at most 7 cycles | 7 | bench `test=workload` |
-| Lane stall at two fails a cycle | 0 | 0 | bench `test=workload` |
-| Bench runs on the RTL | all pass | 16 of 16 items | signoff bench |
-| Bench runs on the final netlist | all pass | 24 of 24 items | signoff gatesim |
-| Mutants, all modules and control | 85% and 70% | 96.7% (29 of 30), 100% | signoff mutants |
-| Coverage, lines and branches | 90% | 99.8%, 99.3% | signoff coverage |
-| Equivalence, RTL to final netlist | proved | pass | signoff equiv |
-| Setup, every mode and corner | 0 | +0.060 ns (r21: +0.228 ns, r19: -0.025 ns) | signoff slack |
-| Hold, every mode and corner | 0 | +0.068 ns | signoff slack |
-| Slew, capacitance, fanout | kit and memory limits, every corner | 0 pins over (r19: 23 slew and 9 capacitance pins at the slow corner) | signoff electrical |
-| Detailed routing, antennas | clean | 0 faults, 0 antenna nets | signoff routing and antenna |
-| LVS and DRC | clean | both clean (DRC 862 rules, 0 markers) | signoff lvs and drc |
-| Die area | at most 6,340,000 um2 | 6,173,641 um2 (2,677.44 x 2,305.80 um) | `make check-floorplan` |
-| Starting utilization | 52% | 52.04% | `make check-floorplan` |
-| Aspect ratio | at most 1.5 | 1.170 | `make check-floorplan` |
-| Cells | about 30,000, ceiling 60,000 | 37,335 synthesized | plan, Size |
-| Shift chains | 16, four per group, within 2% | 16 of 483 or 484 registers (0.21%) | `make check-chains` |
-| Stagger, neighbouring group edges | at least 2 ns at each corner | 2.397 ns fast (group 0 to 1), 4.569 ns slow (group 3 to 0) | `make stagger-routed` |
-| Insertion delay, functional, slow | at most 3.0 ns | 2.784 ns (r21: 3.034 ns, r19: 4.151 ns) | `make check-clock-tree` |
-| Skew over registers and memory clock pins | at most 0.6 ns | 0.553 ns (r21: 0.802 ns, r19: 1.094 ns) | `make check-clock-tree` |
-| Port skew, clock slew | 0.5 ns, 150 ps | met | signoff clocks |
-| Hold buffers | under 10% of cell area | 2.13% | `make check-hold-area` |
-| Static IR drop per rail, shift and both sweeps | 2% at 1.25 times the power | slow corner, kit grid resistance at 125 C: records-only sweep 14.73 mV (1.36%), sweep with unload 9.70 mV (0.90%), shift 7.75 mV (0.72%), worst rail of each | `make check-ir` |
-| Static IR drop, sweep with unload | 1.6% at the simulated power | 0.55% (VDD) | signoff ir |
-| `scan_enable` window at the pin | met at both corners | met | `make check-scan-enable` |
-| Shift simulation with delays | pass at both corners | pass | `make shift-sim` |
-| Four-state reset, RTL, synthesized and final netlist | no unknown control output, no unknown data word with its valid high | pass, final netlist of run r22 included (`rec_data` and `bulk_out_data` take no sample) | `make xcheck`, `make xcheck-netlist`, `make xcheck-final` |
-
-### Release 1.2, run r28
-
-| Target | Limit | Run r28 (release 1.1, run r22) | Source |
-| --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | PASS, 29 items (PASS, 28 items) | signoff |
-| Setup, every mode and corner | 0 | +0.234 ns (+0.060 ns) | signoff slack |
-| Hold, every mode and corner | 0 | +0.029 ns, capture, fast (+0.068 ns) | signoff slack |
-| Slew, capacitance, fanout | kit and memory limits | 0 pins over (0) | signoff electrical |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.684 ns, 0.586 ns (2.784, 0.553) | `make check-clock-tree` |
-| Largest tree spread before the balance | none (issue item) | 0.222 ns leaf, 0.156 ns gate (0.43 ns gate) | `make clock-segments` on the first round's extraction |
-| Stagger | at least 2 ns at each corner | 2.431 ns fast, group 0 to 1 (2.397 ns) | `make stagger-routed` |
-| Chains | within 2% | 483 to 484, 0.21% (same) | `make check-chains` |
-| Hold buffers | under 10% | 1.86% (2.13%) | `make check-hold-area` |
-| Static drop, records-only sweep | 2% at 1.25 times the power | 15.00 mV, 1.39%, VDD (14.73 mV, 1.36%) | `make check-ir` |
-| `scan_enable` window, shift simulation | met, pass at both corners | met, pass | `make check-scan-enable`, `make shift-sim` |
-| BIST on the final netlist, four-state reset | pass | pass; items without a sample not applicable | signoff gatesim, `make xcheck-final` |
-| Die area, starting utilization | 6,340,000 um2, 52% | 6,173,641 um2, 52.04% (same) | `make check-floorplan` |
-| Placer's worst slack | moves with placement | -1.996 to -2.066 ns (-24.5 ns, fixed) | flow log, GPL-0106 |
-| Largest repair legalization move | none (issue item) | round 1: 195.8 um, round 2: 12.8 um (round 1: 300.1 um) | flow log |
-| Spare cells | 1% to 2% of cell area, a cluster near every register | 87 clusters, 1,480 cells, 1.70%, farthest register 200.5 um | `make spare-report` |
-
-### Release 1.3 metal-only change: closing run r29 and trial m7
-
-Run r29 is the closing run (commit a748de3, trial m5's stage, database equal
-to trial m5's). Trial m7 ran the later stage (commit 90b313e) on run r28's
-database. It is a trial and not a closing run.
-
-| Target | Limit | Run r29 | Trial m7 | Source |
+| Target | Limit | Run r31 (release 1.4) | Run r28 (release 1.2) | Source |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | OPEN, 26 passed; open: slack, antenna, routing, lvs | FAIL, 26 passed; routing and lvs failed only as pending rows with nothing under them (since removed), record against release 1.2's figures; open: slack, antenna | signoff |
-| Release 1.2 rebuilt | base checksum | pass, every stage equal to run r28's | (run r28's database) | `make base-checksum` |
-| Hand-off views, release bars | pass | views pass (24 steps); release bars FAIL, 27 passed, failed: slack, antenna, routing, lvs | not run | `make views`, `signoff run --release` |
-| Base layers unchanged | frozen placement, base layers, ports, pins, outline | pass, 8 of 8 | pass, 8 of 8 | signoff frozen |
-| GDS by layer | only metal and via layers differ | pass: Metal1 to Metal5, Via1 to Via4, 0 cells moved | pass, the same nine layers | `make gds-compare` |
-| Equivalence with the new RTL | proved | pass, 6 of 6 | pass, 6 of 6 | signoff equiv |
-| Setup, every mode and corner | 0 | -2.165 ns, 54 endpoints | -0.288 ns, 15 endpoints | signoff slack |
-| Hold, every mode and corner | 0 | +0.043 ns | +0.043 ns | signoff slack |
-| Antenna | clean | 1 net, live/_0378_ on Metal4 | 2 nets, live/_0382_ and eco_spare_live_4_buf0_x on Metal4 | signoff antenna |
-| Routing, LVS | clean | 1 Metal2 short (eco_live__0393 with spare_bank6_1_tielo0_net), also in LVS | clean, clean | signoff routing, lvs |
-| DRC, capacitance, parasitics, BIST on the final netlist | pass | pass | pass | signoff drc, electrical, parasitics, gatesim |
-| Shift simulation | pass at both corners | fail: 3 joined-input cells not annotated (the check's fault); with the fix, rerun after the run: pass at both corners | not run | `make shift-sim` |
-| Other own checks (chains, hold area, reset, drop, tree, stagger, `scan_enable`) | as release 1.2 | pass: chains 483 to 486, hold buffers 1.86%, drop 15.00 mV, insertion 2.665 ns, skew 0.581 ns, stagger 2.433 ns fast | not run | `make signoff` |
-| Spares used | | 9 flops, 19 gates | 9 flops, 19 gates, 12 buffers | planner report |
+| Sign-off | SIGNOFF PASS | FAIL, 27 passed; failed: slack, parasitics | PASS, 29 passed | signoff |
+| Sparse sweep, records only | at most 528 cycles | 523 | 523 | bench `test=workload` |
+| Live latency without contention | at most 7 cycles | 7, and 7 behind words other than fails (296 tags of `commands`) | 7 | bench |
+| Lane stall at two fails a cycle | 0 | 0 | 0 | bench `test=workload` |
+| Bench runs on the RTL and on the final netlist | all pass | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 | signoff bench, gatesim |
+| Mutants, all modules and control | 85% and 70% | 96.7%, 100% | 96.7%, 100% | signoff mutants |
+| Coverage, lines and branches | 90% | 99.8%, 99.4% | 99.8%, 99.3% | signoff coverage |
+| Equivalence, RTL to final netlist | proved | pass | pass | signoff equiv |
+| Setup, every mode and corner | 0 | -1.073 ns, slow, func and bist, 4 endpoints; shift and capture met | +0.234 ns | signoff slack |
+| Hold, every mode and corner | 0 | +0.081 ns | +0.029 ns | signoff slack |
+| Slew, capacitance, fanout | kit and memory limits | 0 pins over | 0 | signoff electrical |
+| Parasitics | every loaded net extracted | 1 spare tie net open | pass | signoff parasitics |
+| Routing, antennas, LVS, DRC | clean | clean | clean | signoff |
+| Die area, starting utilization | 6,340,000 um2, 52% | 6,173,641 um2, 52.39% | 6,173,641 um2, 52.04% | `make check-floorplan` |
+| Cells | about 30,000, ceiling 60,000 | 38,282 synthesized | 37,335 | plan, Size |
+| Shift chains | 16, within 2% | 495 to 496 registers, 0.20% | 483 to 484, 0.21% | `make check-chains` |
+| Stagger, neighbouring group edges | at least 2 ns at each corner | 2.496 ns fast (group 0 to 1) | 2.431 ns | `make stagger-routed` |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.694 ns, 0.557 ns | 2.684 ns, 0.586 ns | `make check-clock-tree` |
+| Hold buffers | under 10% of cell area | 2.06% | 1.86% | `make check-hold-area` |
+| Static drop at 1.25 times the power, worst rail | 2% | records-only sweep 15.31 mV (1.42%), shift 11.51 mV (1.07%), sweep with unload 10.00 mV (0.93%) | 15.00 mV (1.39%) | `make check-ir` |
+| `scan_enable` window, shift simulation, four-state reset | met, pass | met, pass at both corners, pass | same | `make check-scan-enable`, `make shift-sim`, `make xcheck-final` |
 
 ## Status
 
@@ -215,27 +142,42 @@ Closed:
   legalization's far moves stay open (below).
 - Release 1.3's specification, RTL, model, cases and bench, and its
   metal-only flow. Run r29 (commit a748de3) built it from committed files:
-  release 1.2 bit for bit, then the change. Frozen, equivalence with the new
-  RTL, DRC and the GDS comparison by layer pass on it, and so do the views.
-  Its sign-off stays open (below).
+  release 1.2 bit for bit, then the change. It did not close on metal alone
+  and is superseded by release 1.4.
+- Release 1.4's RTL: the four faults of lane control and dispatch found by
+  the bench (LOAD and SWEEP behind STATUS words waiting on a held live
+  stream, words other than fails costing the fails behind them cycles, a
+  fail waiting for the other lane's entry on another bank, same-edge pairs
+  on one word split) are mended. Each has cases in the sign-off bench runs
+  `live_stall`, `commands` and `march` and a finding run of its own in `make
+  bench-findings`, which failed on the RTL before the mend and pass on it.
+  The two `pair_backlog` cases of the earlier bench finding pass too. The
+  mutant that the sign-off mutants check left in the status queue's room
+  test has a case in `suppress`.
+- The scan modes time the 134 functional inputs against the group edges
+  (1 ns outside the block, as the functional outputs), with no constant on
+  them.
+- Release 1.4's layout from committed files (run r31): routing, antennas,
+  LVS, DRC, equivalence, the bench on the final netlist, electrical, clocks,
+  IR and every check of the project's own that `make signoff` runs.
 
-Open (releases 1.1 and 1.2 are signed off; `signoff/pending` lists the
-bench finding below and the open items of release 1.3 with their figures):
+Open (releases 1.1 and 1.2 are signed off; `signoff/pending` lists release
+1.4's misses with their figures):
 
-- Release 1.3 (`suppress_new`, metal only): the closing run r29 (commit
-  a748de3) is not signed off (setup -2.165 ns, one short, one antenna net).
-  The later stage of trial m7 leaves setup -0.288 ns through far 1x spares
-  and two antenna nets on Metal4 (rows in `signoff/pending`), and has no
-  closing run yet. The spare clusters hold no antenna diode and one flop
-  each.
-- Bench finding (`make bench-findings`, in `signoff/pending`): after a bank
-  conflict leaves lane 1 one fail behind, a same-edge pair on one word on
-  the next edge leaves in two tag words, where the interface gives one. The
-  dispatch logic is release 1.2's. Not fixed.
-- Release 1.2's repair legalization still moves buffers that repair put on
-  a memory up to 195.8 um and buffers in full rows up to 77.9 um in the
-  first round (run r28); timing and capacitance are met after the round's
-  own routing, so it cost no margin there.
+- Release 1.4 setup: -1.073 ns at the slow corner in func and bist on
+  four `sweep_ctrl` paths from the step head words to `vec_pair[7:9]` (run
+  r31). The paths run through about 28 cells, most of them `xnor2_1` and
+  `xor2_1`, which the kit has in one size only, and the capturing clock
+  arrives 0.32 ns early. Trial t1's stage (commit de640a8) gave T1_SHORT,
+  and no closing run of it has been made.
+- Release 1.4 parasitics: one spare tie net
+  (`spare_sweep_ctrl_11_tielo0_net`) left open by the last repair round.
+  The rounds split open tie nets on the extraction of the round before, so
+  an open net of the last round stays (run r28 needed the same split in its
+  second round).
+- The repair legalization still moves buffers far in full rows (run r31:
+  263.3 um in round 1, up to 75 um in the later rounds on the sweep_ctrl
+  paths).
 
 - One surviving mutant (bulk_tx `bist_mode`) cannot be seen at a port under
   legal stimulus (plan, Verification) and has no test; the mutants check
