@@ -419,8 +419,10 @@ Release 1.4 is **not signed off**. Its closing run r31 misses setup by
 1.073 ns at the slow corner in func and bist, on four paths inside
 ``sweep_ctrl``, and one spare tie net is left without parasitics. Routing,
 LVS, DRC, antennas, electrical, clocks, IR, the shift and capture modes and
-every check of the project's own pass. Until it closes, integrate release
-1.2. The figures of this guide come from releases 1.1 and 1.2; those of
+every check of the project's own pass. A trial of the current repair stage
+on the same route (trial t1) misses setup by 0.249 ns on two of those paths
+and leaves no open net, but it has no closing run. Until release 1.4
+closes, integrate release 1.2. The figures of this guide come from releases 1.1 and 1.2; those of
 release 1.4 that differ are:
 
 =============================================  ==============  ==============

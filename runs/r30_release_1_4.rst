@@ -50,15 +50,15 @@ Repair rounds
    * - After round 1
      - -0.807 ns (4), -0.028 ns
      - -0.462 ns (3), -0.060 ns
-     - T1_ROUND1
+     - -0.462 ns (3), -0.060 ns
    * - After round 2
      - -1.351 ns (30), -0.307 ns
      - -0.774 ns (3), -0.275 ns
-     - T1_ROUND2
+     - -0.323 ns (2), -0.268 ns
    * - After round 3
      - stopped
      - -1.073 ns (4), +0.094 ns
-     - T1_ROUND3
+     - -0.249 ns (2), -0.032 ns
 
 Run r30. The design repair of the first two rounds, with ``buf_1`` and
 ``buf_2`` barred, took ``sg13g2_dlygate4sd3_1`` as its buffer and built
@@ -187,3 +187,33 @@ What the runs show, and what they do not
 - Not shown: a signed-off release 1.4. Setup misses on four ``sweep_ctrl``
   paths, and one spare tie net is open. Trial t1's stage has no closing
   run. Its figures come from its own repair stage only (below).
+
+Trial t1
+--------
+
+Trial t1 ran commit de640a8's repair stage and the stock finishing steps
+(``make finish``) on a copy of run r30's results through detailed routing,
+in a clone of its own at eight threads, 09:44 to 11:32 UTC. Sign-off was run
+on its final database for slack, parasitics, electrical, routing and
+antenna only::
+
+   PASS  antenna      1 of 1
+   PASS  parasitics   3 of 3
+   PASS  electrical   37 of 37
+   FAIL  slack        76 of 78  setup -0.24882 ns, func and bist, slow corner,
+                                sweep/ctrl/g_head[1].u_word/word[2] to
+                                sweep/ctrl/vec_pair[8]; 2 of 9996 endpoints
+                                miss, by 0.3839 ns in all
+   PASS  routing      6 of 6
+
+No round laid a chain of repeaters that the step then took out (0 in each
+round), since setup repair added no buffer after the first round. The
+second round split the open tie net of the first round's extraction, and
+the third round's extraction had no open net. Hold met at sign-off. DRC,
+LVS, the bench on the final netlist and the checks of the project's own
+were not run on trial t1. The remaining paths are the same
+``vec_pair[8]`` and ``vec_pair[9]`` paths: about 28 cells, most of them
+``xnor2_1`` and ``xor2_1`` (one size in the kit), with the capturing clock
+0.32 ns before the launching one. Closing them needs the step logic of
+``sweep_ctrl`` or the clock arrival at these flops changed, not another
+repair round.

@@ -30,3 +30,4 @@ r28,2026-12-25,"make signoff on commit c4626ac (branch release-1.2) in a clean c
 r29,2026-12-25,"make signoff SIGNOFF_ARGS=--record on commit a748de3 (branch main) in a clean clone beside the locked limits, one make call, eight threads, then make views and signoff --release on the same build",GDS and whole sign-off of release 1.3 (metal only),-2.165,-57.94,0.043,0,1,1053900,52.04,"closing run of release 1.3: base rebuilt equal to run r28 at every stage (6_final.odb 659267387f36c0c9b8cd7ec4728d3244, base-checksum pass); change made with trial m5's stage, final database equal to trial m5's (8bc734f3479a4e9ffa8e247876bcb04a); SIGNOFF OPEN, 26 passed, open: slack (bank1/tag_repeat[0] to live/tag_word[27], 54 endpoints), antenna (live/_0378_ 453.66), routing and lvs (Metal2 short eco_live__0393 with spare_bank6_1_tielo0_net); frozen, equiv, drc, gatesim pass; gds-compare pass (Metal1-5, Via1-4, 0 cells moved); own checks pass but shift-sim (3 joined-input spares not annotated by the simulator, check fixed after the run); 3 h 38 min; not signed off; record r29_release_1_3.rst"
 r30,2026-12-26,"make signoff SIGNOFF_ARGS=--record on commit 3aa6951 (branch main) in a clean clone beside the locked limits, one make call, eight threads",repair stage (stopped in round 3),-1.351,-10.752,-0.307,0,0,,52.39,"release 1.4 (current RTL laid out again): global route -0.448 ns, detailed route 0 violations in 43.5 min; repair rounds diverged (extraction after round 1 -0.807 ns, after round 2 -1.351 ns on 30 endpoints) through delay cells in fanout trees and buf_1 rebuffer chains; stopped at 08:32"
 r31,2026-12-26,"run r30's clone moved to commit 7f1d8cc (delay cells barred from design and setup repair), make signoff SIGNOFF_ARGS=--record from the repair stage on, eight threads, then make views and signoff --release",GDS and whole sign-off of release 1.4,-1.073,-2.428,0.081,0,0,1074079,52.39,"SIGNOFF FAIL, 27 passed; failed: slack (4 sweep_ctrl vec_pair endpoints, func and bist, slow) and parasitics (spare_sweep_ctrl_11_tielo0_net open after the last round); rounds -0.462, -0.774, -1.073 ns through buf_2 rebuffer chains; every own check passed but the spare report self-test (needs a spare in use)"
+t1,2026-12-26,"trial: commit de640a8's repair stage and make finish on a copy of run r30's results through detailed routing, own clone, eight threads; sign-off --only slack,parasitics,electrical,routing,antenna",GDS (trial),-0.249,-0.384,,0,0,,52.39,"chained repeaters taken out of failing setup paths (0 found) and no buffering in setup repair after round 1; rounds -0.462, -0.323, -0.249 ns on 3, 2, 2 vec_pair endpoints; parasitics, electrical, routing and antenna pass; DRC, LVS and own checks not run"

@@ -48,7 +48,10 @@ on.
   (-0.462, -0.774, -1.073 ns) by laying chains of `buf_2` rebuffers on
   them. Trial t1 (commit de640a8) takes such chains out and adds no buffer
   in setup repair after the first round. On run r30's detailed route its
-  rounds gave T1_FIGURES.
+  rounds gave -0.462, -0.323 and -0.249 ns, and sign-off's slack,
+  parasitics, electrical, routing and antenna checks on its final database
+  gave setup -0.249 ns on two endpoints, with the other four passing (no
+  open net). No closing run of this stage has been made.
 
 Release 1.2 stays the signed-off release to integrate until release 1.4
 closes. Release 1.2 has the four lane control and dispatch faults below
@@ -168,13 +171,17 @@ Open (releases 1.1 and 1.2 are signed off; `signoff/pending` lists release
   four `sweep_ctrl` paths from the step head words to `vec_pair[7:9]` (run
   r31). The paths run through about 28 cells, most of them `xnor2_1` and
   `xor2_1`, which the kit has in one size only, and the capturing clock
-  arrives 0.32 ns early. Trial t1's stage (commit de640a8) gave T1_SHORT,
-  and no closing run of it has been made.
-- Release 1.4 parasitics: one spare tie net
-  (`spare_sweep_ctrl_11_tielo0_net`) left open by the last repair round.
-  The rounds split open tie nets on the extraction of the round before, so
-  an open net of the last round stays (run r28 needed the same split in its
-  second round).
+  arrives 0.32 ns early. Trial t1's stage (commit de640a8, main's) gave
+  -0.249 ns on two endpoints, the best of three attempts at the repair
+  rounds, and no closing run of it has been made. What is left needs the
+  step logic or the clock skew on these flops changed.
+- Run r31 left one spare tie net (`spare_sweep_ctrl_11_tielo0_net`) open
+  in its last repair round, so its parasitics check failed. The rounds split
+  open tie nets on the extraction of the round before, so an open net of the
+  last round stays. Trial t1's rounds left none, and its parasitics check
+  passed, so `signoff/pending` has no row for it.
+- `runs/signoff.csv` holds run r31's figures, so a sign-off of main's
+  current stage fails its record check on setup until it is recorded again.
 - The repair legalization still moves buffers far in full rows (run r31:
   263.3 um in round 1, up to 75 um in the later rounds on the sweep_ctrl
   paths).
