@@ -43,7 +43,9 @@ on.
   the list.
 - `make views ROUTED_STAGE=` on run r31's build built every view; 22 of 24
   steps passed, and the read-back of both SPEF files failed on the same
-  open spare tie net (one driver partially annotated).
+  open spare tie net (one driver partially annotated). The release bars
+  (`signoff run --release`) gave SIGNOFF FAIL with 28 passed, the record
+  among them; failed: parasitics and slack.
 - The repair rounds moved the `vec_pair` paths away from closure
   (-0.462, -0.774, -1.073 ns) by laying chains of `buf_2` rebuffers on
   them. Trial t1 (commit de640a8) takes such chains out and adds no buffer
@@ -54,10 +56,11 @@ on.
   open net). No closing run of this stage has been made.
 
 Release 1.2 stays the signed-off release to integrate until release 1.4
-closes. Release 1.2 has the four lane control and dispatch faults below
+closes. Release 1.2 has the four lane control and dispatch faults listed
+under Status
 and needs the functional inputs held low in the scan modes. Release 1.4
 mends them, but at the slow corner its sweep paths need a clock period
-about 1.1 ns longer than 8.333 ns.
+about 1.1 ns longer than 8.333 ns in run r31 (0.25 ns in trial t1).
 
 Release 1.3 (the `suppress_new` bit by a metal-only change on release 1.2's
 layout) did not close on metal alone: its closing run r29 (commit a748de3)
@@ -284,5 +287,6 @@ the models agree with the block within 0.048 ns (clock to output of
 Other targets: `make place` (through detailed placement), `make model`,
 `make cases` (regenerates `tests/cases`), `make signoff` (the whole run,
 2 h 20 min to 2 h 55 min at eight threads from an empty build in runs r20
-to r22, 3 h 48 min for release 1.2's layout in run r28 with other work
-beside it; on this branch it also makes and signs off the change).
+to r22, 3 h 48 min for release 1.2's layout in run r28, and for release 1.4
+73 min through detailed routing, about 85 min of repair rounds and 25 min
+of sign-off and checks in runs r30 and r31).
