@@ -389,11 +389,11 @@ effect. A STATUS waits while four status words are queued.
 Latency. The latency of a fail is counted from the edge at which it transfers
 on its lane to the edge at which its tag word transfers. It is at most 7
 cycles when the fail has no bank conflict with an older fail, the live FIFO is
-empty and ``live_ready`` is high. A fail that waits behind an older fail of
-its own lane that a bank conflict delayed, or for the other fail of its
-same-word pair when a bank conflict delayed that one, counts as having a bank
-conflict. Waits for the other lane and for words other than fails stay within
-the bound. While ``live_ready`` is low, tag and status words are held in a FIFO
+empty and ``live_ready`` is high. A fail counts as having a bank conflict
+when the order rules, with each bank and each lane taking one word a cycle and
+a same-word pair taken together, keep it from taking effect as it would on an
+idle slice. Other waits stay within the bound, except behind a STATUS that
+waits while four status words are queued. While ``live_ready`` is low, tag and status words are held in a FIFO
 of 512 words, and the lanes fall not ready once 496 words wait in the FIFO, so
 that no tag is lost. The bench figure ``live_latency_cycles`` is this latency.
 

@@ -213,10 +213,11 @@ its class is not clean and differs from that of p+1, when p is the last
 address of the window, or when the run reaches 16,384 addresses. Extractor i
 takes the i-th run end by a prefix count over the run-end vector, so the
 extractors work side by side. Its start is the class change before the end,
-or the start of the run carried open from the previous step. A step with at
-most N ending runs takes one cycle, and a step with more holds the step for
-one more cycle per M further runs, where M is the smaller of N and four,
-because ``run_packer`` writes one record of four entries a cycle. ``run_packer`` packs the entries densely
+or the start of the run carried open from the previous step. With N up to
+four, a step with at most N ending runs takes one cycle, and a step with more
+holds the step for one more cycle per N further runs. With more extractors a
+step takes longer than that, because ``run_packer`` writes one record of four
+entries a cycle. ``run_packer`` packs the entries densely
 into 128-bit records and ``rec_path`` writes them into the record FIFO, which
 a bypass skips when it is empty.
 

@@ -192,7 +192,7 @@ Open (releases 1.1 and 1.2 are signed off; `signoff/pending` lists release
 - One surviving mutant (bulk_tx `bist_mode`) cannot be seen at a port under
   legal stimulus (plan, Verification) and has no test; the mutants check
   passes with it (96.7%).
-- The synthesized design is 1.25 times the planned size (plan, Size).
+- The synthesized design is 1.28 times the planned size (plan, Size).
 - The clock balance runs in the first repair round only. With clusters kept
   within memory-row bands the largest tree spread before the balance fell
   from 0.43 ns (run r22) to 0.222 ns (run r28), and the skew is set by the
