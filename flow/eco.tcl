@@ -765,7 +765,15 @@ if { ![string is integer -strict $::env(ECO_ROUNDS)] || $::env(ECO_ROUNDS) < 1 }
 }
 set eco_input $::env(RESULTS_DIR)/5_2_route.odb
 set open_nets [dict create]
-for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } {
+# A round after the last mends only the nets that the last extraction left
+# open, with no repair. In run r31 the third round left a spare tie net open,
+# which failed sign-off's parasitics check.
+for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) ||
+      ($eco_round == $::env(ECO_ROUNDS) + 1 && [dict size $open_nets] > 0) } { incr eco_round } {
+  set mend_only [expr { $eco_round > $::env(ECO_ROUNDS) }]
+  if { $mend_only } {
+    puts "ECO round $eco_round: [dict size $open_nets] nets open after the last round, mended with no repair"
+  }
   # Time the round's input before repair
   puts "ECO round $eco_round: extracting $eco_input"
   # Estimate every net from the second round on, or repair refuses to start
@@ -789,7 +797,7 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # because an estimate of them crashes the estimator. In a second round they
   # leave the estimator inconsistent and repair stops with EST-0104.
   set clock_eco_nets {}
-  if { $eco_round == 1 } {
+  if { $eco_round == 1 && !$mend_only } {
     set clock_eco_nets [eco_clock_balance]
     sta::delays_invalid
     if { [llength $clock_eco_nets] } {
@@ -798,7 +806,10 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   }
 
   # Drivers near their capacitance limit on this extraction
-  set near [eco_near_cap_limit $::env(ECO_NEAR_CAP_FRACTION) [lmap net [sta::find_all_clk_nets] { $net getName }] "round $eco_round before"]
+  set near {}
+  if { !$mend_only } {
+    set near [eco_near_cap_limit $::env(ECO_NEAR_CAP_FRACTION) [lmap net [sta::find_all_clk_nets] { $net getName }] "round $eco_round before"]
+  }
 
   # Keep the clock tree
   # Mark the clock nets dont_touch and bar the sequential cells from resizing.
@@ -832,93 +843,95 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
   # stopped repair with GRT-0703 and GRT-0228.
   source $::env(ECO_ROUTE_LAYERS_TCL)
   est::set_parasitics_src placement
-  # Buffer the drivers near their limit on the extraction first, so that
-  # repair works around the buffers, and again after timing repair where
-  # it took one out
-  eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round a
-  # Design repair sizes its buffers on placement estimates, and each round's
-  # own buffers were the ones that came out over their limit or slow once
-  # routed (fanout42001, a buf_2 at 0.67 pF of 0.6, and a buf_2 on the
-  # clock gating check out_valid at -0.585 ns, in the third round of trial
-  # e2 on run r25's route). So design repair runs in the first round, and
-  # in a later one only after timing repair, with the two smallest buffers
-  # barred; a later round otherwise mends only what its extraction shows.
-  # Delay cells are barred from design and setup repair too. In run r30 the
-  # design repair of the first two rounds built fanout trees of
-  # sg13g2_dlygate4sd3_1 (0.83 ns a stage, four stages on the worst path of
-  # round 2), and the first round's setup repair laid chains of up to 12
-  # sg13g2_buf_1 rebuffers on the sweep_ctrl paths, so the rounds diverged
-  # from -0.807 ns to -1.351 ns. Hold repair keeps the delay cells.
-  set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
-  set setup_barred [get_lib_cells {*/sg13g2_buf_1 */sg13g2_dlygate*}]
-  set repair_timing_ran 0
-  if { $eco_round == 1 } {
-    set_dont_use $small_buffers
-    # Leave more capacitance margin than slew margin. With 10%, the second
-    # round aimed fanout40927/X at 270 fF and its route came out at 317 fF,
-    # one of two drivers over the limit in run r24.
-    log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-    unset_dont_use $small_buffers
-  } else {
-    puts "ECO round $eco_round: no design repair before timing repair, the extraction's drivers near their limit are buffered"
-  }
-  eco_repair_constant_nets
-  # Leave hold from scan_enable to scripts/check_scan_enable.tcl, which times
-  # the pin with the real stagger step. With the flow's early bound on the
-  # pin, hold repair put a 1.34 ns delay cell in front of every SCE (run r17).
-  set_false_path -hold -from [get_ports scan_enable]
-  # The setup margin covers the gap between the estimates of the changed nets
-  # and their detailed routes. At 0.15 ns the sweep paths still came out 0.33
-  # to 0.48 ns worse after routing.
-  # After the first round, repair setup only where the extraction misses it.
-  # A second round that met setup on its extraction still repaired 1,704
-  # endpoints within the margin, legalization put one of its rebuffers far
-  # from its net (0.418 ns on scan_enable), and setup read -0.133 ns once
-  # routed (a trial on run r25's route); run r25's third round went the
-  # same way to -0.152 ns.
-  # From the second round on, setup repair sizes, swaps and removes but adds
-  # no buffer, since its buffers came out slower once routed (run r31: round
-  # 2 took the worst path from -0.462 ns to -0.774 ns through a new chain).
-  if { $eco_round == 1 || $setup_before < 0.0 } {
-    set_dont_use $setup_barred
-    if { $setup_before < 0.0 } {
-      eco_remove_chains $eco_round
-    }
+  if { !$mend_only } {
+    # Buffer the drivers near their limit on the extraction first, so that
+    # repair works around the buffers, and again after timing repair where
+    # it took one out
+    eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round a
+    # Design repair sizes its buffers on placement estimates, and each round's
+    # own buffers were the ones that came out over their limit or slow once
+    # routed (fanout42001, a buf_2 at 0.67 pF of 0.6, and a buf_2 on the
+    # clock gating check out_valid at -0.585 ns, in the third round of trial
+    # e2 on run r25's route). So design repair runs in the first round, and
+    # in a later one only after timing repair, with the two smallest buffers
+    # barred; a later round otherwise mends only what its extraction shows.
+    # Delay cells are barred from design and setup repair too. In run r30 the
+    # design repair of the first two rounds built fanout trees of
+    # sg13g2_dlygate4sd3_1 (0.83 ns a stage, four stages on the worst path of
+    # round 2), and the first round's setup repair laid chains of up to 12
+    # sg13g2_buf_1 rebuffers on the sweep_ctrl paths, so the rounds diverged
+    # from -0.807 ns to -1.351 ns. Hold repair keeps the delay cells.
+    set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
+    set setup_barred [get_lib_cells {*/sg13g2_buf_1 */sg13g2_dlygate*}]
+    set repair_timing_ran 0
     if { $eco_round == 1 } {
-      log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
+      set_dont_use $small_buffers
+      # Leave more capacitance margin than slew margin. With 10%, the second
+      # round aimed fanout40927/X at 270 fF and its route came out at 317 fF,
+      # one of two drivers over the limit in run r24.
+      log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+      unset_dont_use $small_buffers
     } else {
-      log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -skip_buffering -verbose
+      puts "ECO round $eco_round: no design repair before timing repair, the extraction's drivers near their limit are buffered"
     }
-    unset_dont_use $setup_barred
-    set repair_timing_ran 1
-  } else {
-    puts [format "ECO round %d: setup met on the extraction (%.3f ns), no setup repair" $eco_round $setup_before]
-  }
-  # Hold the same way: trial e3's second round met hold on its extraction
-  # (+0.020 ns) and its hold repair still put 35 buffers on estimates
-  if { $eco_round == 1 || $hold_before < 0.0 } {
-    log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
-    set repair_timing_ran 1
-  } else {
-    puts [format "ECO round %d: hold met on the extraction (%.3f ns), no hold repair" $eco_round $hold_before]
-  }
-  eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round b
-  set free [eco_legalize $block $placed]
-  # Estimate and repair again where legalization moved cells far from where
-  # repair saw them, and legalize only the cells that this adds
-  eco_estimate_nets $free $clock_nets
-  if { $eco_round == 1 || $repair_timing_ran } {
-    set placed_again [dict create]
-    foreach inst [$block getInsts] {
-      if { [$inst getPlacementStatus] == "PLACED" } {
-        dict set placed_again [$inst getName] [[$inst getMaster] getName]
+    eco_repair_constant_nets
+    # Leave hold from scan_enable to scripts/check_scan_enable.tcl, which times
+    # the pin with the real stagger step. With the flow's early bound on the
+    # pin, hold repair put a 1.34 ns delay cell in front of every SCE (run r17).
+    set_false_path -hold -from [get_ports scan_enable]
+    # The setup margin covers the gap between the estimates of the changed nets
+    # and their detailed routes. At 0.15 ns the sweep paths still came out 0.33
+    # to 0.48 ns worse after routing.
+    # After the first round, repair setup only where the extraction misses it.
+    # A second round that met setup on its extraction still repaired 1,704
+    # endpoints within the margin, legalization put one of its rebuffers far
+    # from its net (0.418 ns on scan_enable), and setup read -0.133 ns once
+    # routed (a trial on run r25's route); run r25's third round went the
+    # same way to -0.152 ns.
+    # From the second round on, setup repair sizes, swaps and removes but adds
+    # no buffer, since its buffers came out slower once routed (run r31: round
+    # 2 took the worst path from -0.462 ns to -0.774 ns through a new chain).
+    if { $eco_round == 1 || $setup_before < 0.0 } {
+      set_dont_use $setup_barred
+      if { $setup_before < 0.0 } {
+        eco_remove_chains $eco_round
       }
+      if { $eco_round == 1 } {
+        log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -verbose
+      } else {
+        log_cmd repair_timing -setup -setup_margin 0.4 -repair_tns 100 -skip_buffering -verbose
+      }
+      unset_dont_use $setup_barred
+      set repair_timing_ran 1
+    } else {
+      puts [format "ECO round %d: setup met on the extraction (%.3f ns), no setup repair" $eco_round $setup_before]
     }
-    set_dont_use $small_buffers
-    log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-    unset_dont_use $small_buffers
-    set free [eco_legalize $block $placed_again]
+    # Hold the same way: trial e3's second round met hold on its extraction
+    # (+0.020 ns) and its hold repair still put 35 buffers on estimates
+    if { $eco_round == 1 || $hold_before < 0.0 } {
+      log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+      set repair_timing_ran 1
+    } else {
+      puts [format "ECO round %d: hold met on the extraction (%.3f ns), no hold repair" $eco_round $hold_before]
+    }
+    eco_buffer_near_limit $near $::env(ECO_NEAR_CAP_FRACTION) $before $eco_round b
+    set free [eco_legalize $block $placed]
+    # Estimate and repair again where legalization moved cells far from where
+    # repair saw them, and legalize only the cells that this adds
     eco_estimate_nets $free $clock_nets
+    if { $eco_round == 1 || $repair_timing_ran } {
+      set placed_again [dict create]
+      foreach inst [$block getInsts] {
+        if { [$inst getPlacementStatus] == "PLACED" } {
+          dict set placed_again [$inst getName] [[$inst getMaster] getName]
+        }
+      }
+      set_dont_use $small_buffers
+      log_cmd repair_design -slew_margin 10 -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+      unset_dont_use $small_buffers
+      set free [eco_legalize $block $placed_again]
+      eco_estimate_nets $free $clock_nets
+    }
   }
 
   # Mend the nets that the last round's extraction left open, after every
@@ -1116,10 +1129,10 @@ for { set eco_round 1 } { $eco_round <= $::env(ECO_ROUNDS) } { incr eco_round } 
     puts "ECO: setup and hold met with no capacitance miss, no antenna net and no open extraction after round $eco_round, no further round"
     break
   }
-  if { $eco_round == $::env(ECO_ROUNDS) && [dict size $open_nets] > 0 } {
+  if { $mend_only && [dict size $open_nets] > 0 } {
     puts "ECO: [dict size $open_nets] nets open in the extraction after the last round"
   }
-  if { $eco_round == $::env(ECO_ROUNDS) && $capacitance > 0 } {
+  if { $eco_round >= $::env(ECO_ROUNDS) && $capacitance > 0 } {
     puts "ECO: $capacitance pins over their capacitance limit after the last round"
   }
 }
