@@ -101,22 +101,26 @@ module fail_dispatch
   assign next_same_word[1] = next_data[1][15:7] == head_data[0][15:7];
 
   // A head fail waits while the other lane's second entry must take effect
-  // first: a control word older than the fail (of the same age too on lane 1),
-  // or a fail on the same bank that is older or has lane 0's place on a tie.
-  // Lane 0 also waits for a same-age fail on its word there, so that the
-  // pair leaves in one tag word. A fail on another bank is passed.
+  // first: a control word older than the fail, or a fail on the same bank
+  // that is older or has lane 0's place on a tie. A control word of the
+  // fail's age takes effect after it and is passed. Lane 0 also waits for a
+  // same-age fail on its word there, so that the pair leaves in one tag
+  // word. A fail on another bank is passed.
   assign behind_next[0] = next_valid[1] &
       ((older(next_stamp[1], head_stamp[0]) & (~next_fail[1] | next_same_bank[1])) |
        ((next_stamp[1] == head_stamp[0]) & next_fail[1] & next_same_bank[1] & next_same_word[1]));
-  assign behind_next[1] = next_valid[0] & ~older(head_stamp[1], next_stamp[0]) &
-                          (~next_fail[0] | next_same_bank[0]);
+  assign behind_next[1] = next_valid[0] &
+      ((older(next_stamp[0], head_stamp[1]) & (~next_fail[0] | next_same_bank[0])) |
+       ((next_stamp[0] == head_stamp[1]) & next_fail[0] & next_same_bank[0]));
   assign fail_free = fail_ready & ~behind_next;
 
   // Offer a control word once every fail of its age or older is gone or
-  // leaving now. A second entry of the same age or older on the other lane
-  // holds it. Control words at both heads are offered together, and
-  // control_first tells which takes effect first.
-  assign control_behind[0] = next_valid[1] & ~older(head_stamp[0], next_stamp[1]);
+  // leaving now. A second entry on the other lane holds it when it is older,
+  // or of the same age and a fail or, for lane 1, any word, since a word of
+  // lane 0 takes effect first on a tie. Control words at both heads are
+  // offered together, and control_first tells which takes effect first.
+  assign control_behind[0] = next_valid[1] &
+      (older(next_stamp[1], head_stamp[0]) | ((next_stamp[1] == head_stamp[0]) & next_fail[1]));
   assign control_behind[1] = next_valid[0] & ~older(head_stamp[1], next_stamp[0]);
   assign control_wait[0] = is_fail[1] & ~lane0_older & ~fail_free[1];
   assign control_wait[1] = is_fail[0] & ~lane1_older & ~fail_free[0];
