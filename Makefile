@@ -508,7 +508,7 @@ suppress-mutants-selftest:
 # runs also hold
 bench-findings:
 	python3 scripts/bench_probe.py --out build/bench_probe/findings runs +test=pair_backlog_address +test=pair_backlog_slots \
-	  +test=stalled_status +test=control_latency +test=other_bank +test=split_pairs
+	  +test=stalled_status +test=control_latency +test=other_bank +test=split_pairs +test=same_age_words
 
 # What CI runs on every landing
 test:

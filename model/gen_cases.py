@@ -947,6 +947,7 @@ def case_commands():
 
     protocol_sequences(case)
     control_latency(case)
+    same_age_words(case)
     case.end()
     return case
 
@@ -2123,6 +2124,93 @@ def split_pairs(case):
     case.drain()
 
 
+def same_age_words(case):
+    """Fails behind two words other than fails, or beside one, of the same edge.
+
+    A bank conflict leaves one lane an entry behind, so a lane head meets a
+    word other than a fail of its own age in the other lane's second entry.
+    Lane 0's word and lane 1's fail take effect ahead of that word, so they
+    must not wait for it.
+    """
+    cmd = fm.command_word
+    status = cmd(fm.STATUS)
+    site = fm.config_word(fm.SITE_ID, 0x4E)
+    recurring_off = fm.config_word(fm.LIVE_CTRL, 2)
+    new_off = fm.config_word(fm.LIVE_CTRL, 4)
+    reserved = fm.reserved_word(0x1C3C3)
+    opcode = cmd(13)
+    register = fm.config_word(11, 0x2)
+    conflict_words = {}
+    free_words = {}
+
+    def conflict(bank):
+        word = conflict_words.get(bank, 0x10)
+        conflict_words[bank] = word + 1
+        return address(bank, word, word & 15)
+
+    def free(bank):
+        word = free_words.get(bank, 0x140)
+        assert word < 0x200
+        free_words[bank] = word + 1
+        return address(bank, word, ~word & 15)
+
+    # two words of one edge behind a held pair, then a lane 0 fail on another bank
+    case.phase("age pair")
+    case.clear()
+    case.drain()
+    case.step(case.fail(0x00E3), case.fail(0x016D))
+    case.step(status, status, planned=True)
+    case.step(case.fail(0x9352), None, planned=True, latency=(LATENCY, 0))
+    case.drain()
+    pairs = ((status, status), (site, status), (status, site), (recurring_off, status), (status, new_off),
+             (reserved, status), (status, opcode), (register, reserved))
+    for n, words in enumerate(pairs):
+        for bank in (n % 8, (n + 4) % 8):
+            target = free((bank + 1 + n % 3) % 8)
+
+            # Under suppress_new only a repeat is tagged, so hit the address
+            # once before, and follow with a new fail that the write hides.
+            # That fail goes an edge later because lane 1 is full until then.
+            if new_off in words:
+                case.step(case.fail(target), None)
+                case.drain()
+
+            case.step(case.fail(conflict(bank)), case.fail(conflict(bank)))
+            case.step(*words, planned=True)
+            case.step(case.fail(target), None, planned=True, latency=(LATENCY, 0))
+            if new_off in words:
+                case.step(None, case.fail(free((bank + 5) % 8)), planned=True)
+            case.drain()
+            if recurring_off in words or new_off in words:
+                case.config(fm.LIVE_CTRL, 0)
+                case.drain()
+
+    # lane 1 one fail behind, then a lane 1 fail on another bank beside a lane 0 word
+    case.phase("age beside")
+    case.clear()
+    case.drain()
+    case.step(case.fail(0x00CD), case.fail(0x0148))
+    case.step(case.fail(0x01C6), None, planned=True)
+    case.step(status, case.fail(0x442D), planned=True, latency=(0, LATENCY))
+    case.drain()
+    for n, word in enumerate((status, site, new_off, reserved, opcode, register)):
+        for bank in (n % 8, (n + 4) % 8):
+            other = (bank + 1 + n % 3) % 8
+            case.step(case.fail(conflict(bank)), case.fail(conflict(bank)))
+            case.step(case.fail(conflict(bank)), None, planned=True)
+            case.step(word, case.fail(free(other)), planned=True, latency=(0, LATENCY))
+
+            # The write must miss the fail of its own edge and hold back the
+            # tag of a new fail one edge later.
+            if word == new_off:
+                case.step(None, case.fail(free(other)), planned=True)
+                case.drain()
+                case.config(fm.LIVE_CTRL, 0)
+            case.drain()
+    case.status()
+    case.drain()
+
+
 def finding(name, seed, body):
     case = Case(name, seed)
     case.reset()
@@ -2147,6 +2235,10 @@ def case_split_pairs():
     return finding("split_pairs", 1717, split_pairs)
 
 
+def case_same_age_words():
+    return finding("same_age_words", 1818, same_age_words)
+
+
 def used_address(case, bank):
     """An address of the bank that a fail of this insertion has hit already."""
     for address_hit in range(bank << 4, fm.WINDOW, 128):
@@ -2160,10 +2252,10 @@ CASE_LIST = [case_workload, case_march, case_commands, case_reset, case_live_sta
              case_sweeps, case_unload, case_bist, case_bist_ports, case_random, case_suppress]
 
 # Open findings, one a run, for make bench-findings. The pair_backlog cases
-# stay out of the sign-off bench, and the other four also stand at the end of
+# stay out of the sign-off bench, and the other five also stand at the end of
 # the live_stall, commands and march runs.
 FINDING_LIST = [case_pair_backlog_address, case_pair_backlog_slots, case_stalled_status, case_control_latency,
-                case_other_bank, case_split_pairs]
+                case_other_bank, case_split_pairs, case_same_age_words]
 
 
 def main():

@@ -236,10 +236,10 @@ extraction failing on a split net and a truncated file (in `make test`).
 `make suppress-mutants` runs the 52 mutants of the `suppress_new` logic
 through every bench run. `make bench-findings` (in `make test`) runs the
 cases of bench findings one run each: the two `pair_backlog` cases, which
-the sign-off runs do not hold, and the four groups of lane control and
+the sign-off runs do not hold, and the five groups of lane control and
 dispatch cases (`stalled_status`, `control_latency`, `other_bank`,
-`split_pairs`), which the sign-off runs `live_stall`, `commands` and `march`
-also hold.
+`split_pairs`, `same_age_words`), which the sign-off runs `live_stall`,
+`commands` and `march` also hold.
 
 Release 1.3's metal-only change is outside the build and CI. Its scripts
 stay in the tree: `flow/metal_change.tcl`, `flow/netlist_dump.tcl`,
