@@ -47,6 +47,11 @@ module sweep_ctrl
   localparam int BUFFER_SLOTS = 4;
   localparam int WINDOW = RUN_EXTRACTORS + 7;
 
+  // full adder, carry in the upper bit
+  function automatic logic [1:0] full_add(input logic a, input logic b, input logic c);
+    return {(a & b) | (c & (a ^ b)), a ^ b ^ c};
+  endfunction
+
   // sweep state
   logic                        active;
   logic                        records;
@@ -92,7 +97,16 @@ module sweep_ctrl
   logic [127:0]                starts_now;
   logic                        any_start_now;
   logic                        carry_open_now;
+  logic [15:0][2:0]            ends_sum;
+  logic [15:0][2:0]            ends_carry;
+  logic [15:0]                 group_one;
+  logic [15:0][1:0]            group_two;
+  logic [15:0]                 group_four;
+  logic [15:0]                 group_carry;
   logic [15:0][3:0]            count_now;
+  logic [7:0]                  pair_two;
+  logic [7:0]                  pair_four;
+  logic [7:0][4:0]             pair_carry;
   logic [7:0][4:0]             pair_now;
   logic                        split_due;
   logic [128:1]                reach;
@@ -318,15 +332,33 @@ module sweep_ctrl
   assign any_start_now = |starts_now;
   assign carry_open_now = merged_now[0] & ~change[0];
 
-  // count run ends per group of eight and per pair of groups
+  // Count run ends per group of eight and per pair of groups with full
+  // adders. The pair sum adds the bits of each group by weight, before they
+  // are resolved into counts, to keep the path from the head words short.
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      count_now[g] = '0;
-      for (int j = 0; j < 8; j++)
-        count_now[g] = count_now[g] + 4'(ends_now[8 * g + j]);
+      // reduce eight ends to one bit of weight 1, two of weight 2 and one of weight 4
+      {ends_carry[g][0], ends_sum[g][0]} = full_add(ends_now[8 * g], ends_now[8 * g + 1], ends_now[8 * g + 2]);
+      {ends_carry[g][1], ends_sum[g][1]} = full_add(ends_now[8 * g + 3], ends_now[8 * g + 4], ends_now[8 * g + 5]);
+      {ends_carry[g][2], ends_sum[g][2]} = full_add(ends_now[8 * g + 6], ends_now[8 * g + 7], 1'b0);
+      {group_two[g][0], group_one[g]} = full_add(ends_sum[g][0], ends_sum[g][1], ends_sum[g][2]);
+      {group_four[g], group_two[g][1]} = full_add(ends_carry[g][0], ends_carry[g][1], ends_carry[g][2]);
+
+      // resolve the group count
+      count_now[g][0] = group_one[g];
+      {group_carry[g], count_now[g][1]} = full_add(group_two[g][0], group_two[g][1], 1'b0);
+      count_now[g][3:2] = full_add(group_four[g], group_carry[g], 1'b0);
     end
-    for (int k = 0; k < 8; k++)
-      pair_now[k] = 5'(count_now[2 * k]) + 5'(count_now[2 * k + 1]);
+
+    // add each pair of groups by weight
+    for (int k = 0; k < 8; k++) begin
+      {pair_carry[k][0], pair_now[k][0]} = full_add(group_one[2 * k], group_one[2 * k + 1], 1'b0);
+      {pair_carry[k][1], pair_two[k]} = full_add(group_two[2 * k][0], group_two[2 * k][1], group_two[2 * k + 1][0]);
+      {pair_carry[k][2], pair_now[k][1]} = full_add(pair_two[k], group_two[2 * k + 1][1], pair_carry[k][0]);
+      {pair_carry[k][3], pair_four[k]} = full_add(group_four[2 * k], group_four[2 * k + 1], pair_carry[k][1]);
+      {pair_carry[k][4], pair_now[k][2]} = full_add(pair_four[k], pair_carry[k][2], 1'b0);
+      pair_now[k][4:3] = full_add(pair_carry[k][3], pair_carry[k][4], 1'b0);
+    end
   end
 
   // A run carried through the previous step without a start reaches 16,384
