@@ -135,9 +135,10 @@ word carries the edge at which it transferred as a small stamp. Dispatch looks
 at the heads of both lanes. Fails on different banks go out together. Fails on
 one word of one bank go out as one operation. Fails on different words of one
 bank go out one a cycle, oldest first, lane 0 on a tie. A head fail waits for
-the other lane's second entry only when that entry is a word other than a
-fail of its age or older, or a fail on the same bank that must go first.
-Lane 0's fail also waits for a same-age fail on its word there, so that a
+the other lane's second entry only when that entry must take effect first: an
+older word other than a fail, or a fail on the same bank that is older or of
+the same age on lane 0. A word other than a fail of the fail's own age takes
+effect after it and is passed. Lane 0's fail also waits for a same-age fail on its word there, so that a
 same-edge pair on one word leaves as one operation when a bank conflict has
 left lane 1 a fail behind. A configuration write or command waits at the head
 until every older fail, and every fail of the same edge on the other lane,
@@ -1152,6 +1153,12 @@ words waited for a held live stream, words other than fails cost the fails
 behind them cycles, a fail waited for the other lane's second entry on
 another bank, and same-edge pairs on one word left in two tag words.
 Release 1.4 carries it on a new layout.
+
+The third change lets a fail, and lane 0's word other than a fail, pass a
+word other than a fail of the same age in the other lane's second entry,
+since that word takes effect after them. Release 1.5 carries it on a new
+layout, with the run-end counts of the sweep's class stage built from full
+adders for timing, with the same function.
 
 Size
 ----
