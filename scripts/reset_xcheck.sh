@@ -107,6 +107,20 @@ mkdir -p "$work" || fail "cannot create $work"
 rm -f "$work"/*.log
 echo "reset_xcheck: $label, kit cell models and the kit SRAM model (FUNCTIONAL), $cycles cycles"
 
+# Unroll, in a copy of the RTL, the loops that Icarus cannot compile (see
+# scripts/unroll_loops.py). The copy is the same code with constant indices.
+if [ -z "$netlist" ]; then
+    for index in "${!design[@]}"; do
+        file="${design[$index]}"
+        copy="$work/$(basename "$file" .sv).unrolled.sv"
+        unrolled=$(python3 "$root/scripts/unroll_loops.py" "$file" "$copy") || fail "cannot unroll the loops of $file"
+        if [ "$unrolled" -gt 0 ]; then
+            echo "reset_xcheck: $unrolled loops of $(basename "$file") unrolled for Icarus in $copy"
+            design[$index]="$copy"
+        fi
+    done
+fi
+
 # Keep fill, decap and antenna cells in the netlist. Their kit models have
 # no output, so they drive no net and cannot hide or make an unknown.
 if [ -n "$netlist" ]; then
