@@ -391,15 +391,16 @@ of run r22, has no spare cells. Release 1.2, signed off by run r28 (commit
 c4626ac), holds 87 clusters of them (1,480 cells with the tie cell
 ``spare_sweep_rec_6_tielo4`` that a repair round added where a tie net's
 extraction left two spare pins apart; 1.70% of the standard-cell area, the
-farthest register 200.5 um from a cluster). Release 1.4's layout (run r31) holds 89
-clusters (1,514 cells with the tie cell ``spare_bulk_in_0_tielo4`` of a
-repair round; 1.71% of the standard-cell area, the farthest register
-198.2 um from a cluster), none of them in use.
+farthest register 200.5 um from a cluster). Release 1.5's layout (run r33) holds 85
+clusters (1,445 cells, 1.63% of the standard-cell area, the farthest
+register 215.4 um from a cluster), none of them in use.
 
 Releases
 --------
 
-Release 1.4 is the current RTL laid out again (runs, release 1.4). For the
+Release 1.5 is the current RTL laid out again, and the release to
+integrate. It is signed off by run r33 (``make signoff`` from a clean clone
+on commit 37f0f67, sign-off on commit 9b4464b with the same layout). For the
 chip it has the same outline, pins, pin order, supply taps and ports as
 releases 1.1 and 1.2, and every mask differs, since cells moved. Against
 release 1.2 it changes the following at the ports:
@@ -409,41 +410,37 @@ release 1.2 it changes the following at the ports:
 - Status words wait in the live stream, through the live FIFO, so CLEAR,
   LOAD and SWEEP behind STATUS words go ahead while ``live_ready`` is low.
 - Words other than fails on both lanes take effect in one cycle, a fail
-  passes the other lane's second entry when that entry needs another bank,
-  and a same-edge pair on one word leaves in one tag word. Fails without a
-  bank conflict meet the 7-cycle latency behind such words.
+  passes the other lane's second entry when that entry needs another bank
+  or is a word other than a fail of its own age, and a same-edge pair on
+  one word leaves in one tag word. Fails without a bank conflict meet the
+  7-cycle latency behind such words (interface, Live stream, for the two
+  exceptions).
 - The scan modes time the functional inputs, so they need no fixed level
   while ``test_mode`` is high.
 
-Release 1.4 is **not signed off**. Its closing run r31 misses setup by
-1.073 ns at the slow corner in func and bist, on four paths inside
-``sweep_ctrl``, and one spare tie net is left without parasitics. Routing,
-LVS, DRC, antennas, electrical, clocks, IR, the shift and capture modes and
-every check of the project's own pass. A trial of the current repair stage
-on the same route (trial t1) misses setup by 0.249 ns on two of those paths
-and leaves no open net, but it has no closing run. Until release 1.4
-closes, integrate release 1.2. The figures of this guide come from releases 1.1 and 1.2; those of
-release 1.4 that differ are:
+The figures of this guide come from releases 1.1 and 1.2; those of release
+1.5 that differ are:
 
 =============================================  ==============  ==============
-Figure                                         Run r28 (1.2)   Run r31 (1.4)
+Figure                                         Run r28 (1.2)   Run r33 (1.5)
 =============================================  ==============  ==============
-Setup slack, every mode and corner             +0.234 ns       -1.073 ns
-Hold slack, every mode and corner              +0.029 ns       +0.081 ns
-Insertion delay, functional, slow              2.684 ns        2.694 ns
-Skew, registers and memory clock pins          0.586 ns        0.557 ns
-D at the registers, slow (r22 for 1.2)         7.07-7.36 ns    7.04-7.38 ns
-D at the registers, fast (r22 for 1.2)         3.04-3.11 ns    3.02-3.12 ns
-Closest stagger gap, fast                      2.431 ns        2.496 ns
+Setup slack, every mode and corner             +0.234 ns       +0.071 ns
+Hold slack, every mode and corner              +0.029 ns       +0.058 ns
+Insertion delay, functional, slow              2.684 ns        2.765 ns
+Skew, registers and memory clock pins          0.586 ns        0.558 ns
+D at the registers, slow (r22 for 1.2)         7.07-7.36 ns    7.10-7.42 ns
+D at the registers, fast (r22 for 1.2)         3.04-3.11 ns    3.01-3.12 ns
+Closest stagger gap, fast                      2.431 ns        2.468 ns
 Static drop, records-only sweep, slow, VDD     15.00 mV        15.31 mV
-Hold buffers                                   1.86%           2.06%
+Hold buffers                                   1.86%           1.74%
 Registers on the chains                        483 to 484      495 to 496
 =============================================  ==============  ==============
 
-
-Release 1.3 (the ``suppress_new`` bit by a metal-only change on release
-1.2's layout) was not signed off and is superseded by release 1.4. Release
-1.2 (run r28, commit c4626ac) and release 1.1 (run r22, commit 523ca18) are
+Release 1.4 (runs r30 and r31) has release 1.5's ports and port behaviour
+except the same-age dispatch mend, and was not signed off (setup -1.073 ns
+in the sweep's class stage). Release 1.3 (the ``suppress_new`` bit by a
+metal-only change on release 1.2's layout) was not signed off. Release 1.2
+(run r28, commit c4626ac) and release 1.1 (run r22, commit 523ca18) are
 signed off. They have the four faults of lane control and dispatch that
 release 1.4 mends: LOAD and SWEEP behind STATUS words wait for as long as
 ``live_ready`` is low, words other than fails cost the fails behind them up

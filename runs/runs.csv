@@ -31,3 +31,5 @@ r29,2026-12-25,"make signoff SIGNOFF_ARGS=--record on commit a748de3 (branch mai
 r30,2026-12-26,"make signoff SIGNOFF_ARGS=--record on commit 3aa6951 (branch main) in a clean clone beside the locked limits, one make call, eight threads",repair stage (stopped in round 3),-1.351,-10.752,-0.307,0,0,,52.39,"release 1.4 (current RTL laid out again): global route -0.448 ns, detailed route 0 violations in 43.5 min; repair rounds diverged (extraction after round 1 -0.807 ns, after round 2 -1.351 ns on 30 endpoints) through delay cells in fanout trees and buf_1 rebuffer chains; stopped at 08:32"
 r31,2026-12-26,"run r30's clone moved to commit 7f1d8cc (delay cells barred from design and setup repair), make signoff SIGNOFF_ARGS=--record from the repair stage on, eight threads, then make views and signoff --release",GDS and whole sign-off of release 1.4,-1.073,-2.428,0.081,0,0,1074079,52.39,"SIGNOFF FAIL, 27 passed; failed: slack (4 sweep_ctrl vec_pair endpoints, func and bist, slow) and parasitics (spare_sweep_ctrl_11_tielo0_net open after the last round); rounds -0.462, -0.774, -1.073 ns through buf_2 rebuffer chains; every own check passed but the spare report self-test (needs a spare in use)"
 t1,2026-12-26,"trial: commit de640a8's repair stage and make finish on a copy of run r30's results through detailed routing, own clone, eight threads; sign-off --only slack,parasitics,electrical,routing,antenna",GDS (trial),-0.249,-0.384,,0,0,,52.39,"chained repeaters taken out of failing setup paths (0 found) and no buffering in setup repair after round 1; rounds -0.462, -0.323, -0.249 ns on 3, 2, 2 vec_pair endpoints; parasitics, electrical, routing and antenna pass; DRC, LVS and own checks not run"
+r33,2026-12-26,"make signoff SIGNOFF_ARGS=--record on commit 37f0f67 (branch main) in a clean clone beside the locked limits, one make call, eight threads; clone moved to 3b045b7 (empty signoff/pending) and 9b4464b (reset check unrolls loops for Icarus), make signoff run again on the same flow results, then make views and signoff --release",GDS and whole sign-off of release 1.5,0.071,0,0.058,0,0,1073419,52.42,"SIGNOFF PASS, 29 passed; release 1.5 (same-age dispatch mend, full-adder run-end counts in sweep_ctrl): global route -0.083 ns (27 endpoints), detailed route 0 violations in 61 min, extraction -0.518 ns; round 1 -0.082 ns on 4 step_order endpoints through a 33-rebuffer chain, round 2 took out 25 chained repeaters and met (+0.071 ns, hold +0.058 ns), no round 3; first make signoff failed the RTL reset check at compile (Icarus) and was stopped in DRC; every own check passed on the second; record r33_release_1_5.rst"
+r34,2026-12-26,"make signoff SIGNOFF_ARGS=--record on branch commit c7e2eaa (rank-stage counts in carry-save form, not on main) in a clean clone beside the locked limits, eight threads, beside run r33",repair stage (stopped in round 1),-0.574,-3.574,-0.302,0,0,,,"global route -0.103 ns on 3 endpoints; detailed route extraction -0.574 ns (19 endpoints); stopped once run r33 met timing"

@@ -6,103 +6,78 @@ of a memory-test processor. It keeps a two-bit history of every address of a
 from the compare logic, tags each fail new or recurring on the live stream
 within seven cycles, and at the end of an insertion sweeps the window into
 run-length records and a merged history for unload. It is built flat in IHP
-SG13G2 at 120 MHz with 38,282 synthesized cells, two run extractors and 14
+SG13G2 at 120 MHz with 38,325 synthesized cells, two run extractors and 14
 two-port SRAMs.
 
-![Layout of run r31, routed and filled](runs/r31_final.png)
+![Layout of run r33, routed and filled](runs/r33_final.png)
 
-Release 1.4 is the current RTL: release 1.3's `suppress_new` bit of
-`live_ctrl`, and the mend of lane control and dispatch (interface, Order of
-lane words, Live stream and Where requests meet). Status words now wait in
-the live stream instead of holding commands back, words other than fails on
-both lanes take effect in one cycle, a fail passes the other lane's second
-entry when that entry needs another bank, and a same-edge pair on one word
-leaves in one tag word. The scan modes time the functional inputs against
-the group edges, so the chip need not hold them low. It is laid out again
-from scratch with release 1.2's floorplan, spare clusters and flow.
+Release 1.5 is the current RTL and the release to integrate. It is release
+1.4 with one more dispatch mend: a fail, and lane 0's word other than a
+fail, pass a word other than a fail of the same age in the other lane's
+second entry, since that word takes effect after them (interface, Order of
+lane words). The run-end counts of the sweep's class stage are built from
+full adders, with the same function, so that the step paths meet the clock.
+Release 1.4 brought release 1.3's `suppress_new` bit of `live_ctrl`, status
+words that wait in the live stream instead of holding commands back, words
+other than fails on both lanes taking effect in one cycle, fails passing the
+other lane's entry on another bank, same-edge pairs on one word in one tag
+word, and scan modes that time the functional inputs, so the chip need not
+hold them low.
 
-Release 1.4 is **not signed off**. Its closing run r31 (runs/r30_release_1_4.rst)
-is `make signoff SIGNOFF_ARGS=--record` from a clean clone beside a copy of
-the locked limits, at eight threads: run r30 at commit 3aa6951 built every
-stage through detailed routing and was stopped in its repair rounds, and
-run r31 is the same clone at commit 7f1d8cc, rebuilt from the repair stage
-on.
+Release 1.5 is **signed off** by run r33 (runs/r33_release_1_5.rst):
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 37f0f67
+beside a copy of the locked limits, at eight threads. The clone moved to
+commit 3b045b7 (an empty `signoff/pending`) and to commit 9b4464b (the
+four-state reset check unrolls loops that Icarus cannot compile) before its
+sign-off results, and neither touched an input of the flow.
 
-- Sign-off gave SIGNOFF FAIL with 27 checks passed, among them routing,
-  antennas, LVS, DRC, equivalence, the bench on the final netlist (24 of
-  24), electrical, clocks, IR and the lock. Failed: setup -1.073 ns at the
-  slow corner in func and bist on four `sweep_ctrl` paths into
-  `vec_pair[7:9]`, and parasitics, for one spare tie net that the last
-  repair round left open. Shift and capture, now with the functional inputs
-  timed, meet setup and hold at both corners.
-- Every check of the project's own that `make signoff` runs passed
-  (floorplan, chains, hold area, four-state reset on the RTL and both
-  netlists, drop, BIST on the final netlist, shift simulation, clock tree,
-  stagger, `scan_enable` window, spare report), except the spare report's
-  self-test, which needs a database with a spare in use and has since left
-  the list.
-- `make views ROUTED_STAGE=` on run r31's build built every view; 22 of 24
-  steps passed, and the read-back of both SPEF files failed on the same
-  open spare tie net (one driver partially annotated). The release bars
-  (`signoff run --release`) gave SIGNOFF FAIL with 28 passed, the record
-  among them; failed: parasitics and slack.
-- The repair rounds moved the `vec_pair` paths away from closure
-  (-0.462, -0.774, -1.073 ns) by laying chains of `buf_2` rebuffers on
-  them. Trial t1 (commit de640a8) takes such chains out and adds no buffer
-  in setup repair after the first round. On run r30's detailed route its
-  rounds gave -0.462, -0.323 and -0.249 ns, and sign-off's slack,
-  parasitics, electrical, routing and antenna checks on its final database
-  gave setup -0.249 ns on two endpoints, with the other four passing (no
-  open net). No closing run of this stage has been made.
+- Sign-off gave SIGNOFF PASS with 29 checks passed (frozen, rebuilt,
+  levels, faults and record not applicable), setup +0.071 ns and hold
+  +0.058 ns over every mode and corner.
+- Every check of the project's own that `make signoff` runs passed.
+- `make views ROUTED_STAGE=` built every view and read each back (24 of 24
+  steps), and the release bars (`signoff run --release`) gave SIGNOFF PASS
+  with 30 passed, the record among them.
 
-Release 1.2 stays the signed-off release to integrate until release 1.4
-closes. Release 1.2 has the four lane control and dispatch faults listed
-under Status
-and needs the functional inputs held low in the scan modes. Release 1.4
-mends them, but at the slow corner its sweep paths need a clock period
-about 1.1 ns longer than 8.333 ns in run r31 (0.25 ns in trial t1).
-
-Release 1.3 (the `suppress_new` bit by a metal-only change on release 1.2's
-layout) did not close on metal alone: its closing run r29 (commit a748de3)
-missed setup by 2.165 ns and left a short and an antenna net
-(runs/r29_release_1_3.rst). It is superseded by release 1.4 and its stage is
-outside the build (below). Release 1.2 (commit c4626ac, run r28) and release
-1.1 (commit 523ca18, run r22) are signed off, with their release bars
-passed. Both have the four lane control and dispatch faults that release
-1.4 mends, and their scan modes need every functional input held low.
+Release 1.4 (runs r30 and r31) was not signed off: it missed setup by
+1.073 ns in the sweep's class stage. Release 1.3 (the `suppress_new` bit by
+a metal-only change on release 1.2's layout) did not close on metal alone
+(run r29, runs/r29_release_1_3.rst); its stage is outside the build
+(below). Release 1.2 (commit c4626ac, run r28) and release 1.1 (commit
+523ca18, run r22) are signed off. Both have the lane control and dispatch
+faults that releases 1.4 and 1.5 mend, their scan modes need every
+functional input held low, and release 1.2 ignores bit `[2]` of `live_ctrl`.
 
 ## Targets and results
 
-Figures come from run r31 (release 1.4, runs/r30_release_1_4.rst): `make
-signoff SIGNOFF_ARGS=--record` in a clean clone, first at commit 3aa6951
-(run r30, stopped in its repair rounds), then at commit 7f1d8cc from the
-repair stage on, 06:10 to 10:57 UTC on 26 December at eight threads. The
-commits after it change the repair rounds (trial t1), the suppress bench
-run and documents. Figures marked as estimates rest on placement or
-global-routing parasitics.
+Figures come from run r33 (release 1.5, runs/r33_release_1_5.rst): `make
+signoff SIGNOFF_ARGS=--record` in a clean clone of commit 37f0f67 at eight
+threads, 12:37 UTC on 26 December to the end of the flow at 15:24, and its
+sign-off at commit 9b4464b from 15:42 to 16:41 on the same flow results.
+Figures marked as estimates rest on placement or global-routing parasitics.
 
-| Target | Limit | Run r31 (release 1.4) | Run r28 (release 1.2) | Source |
+| Target | Limit | Run r33 (release 1.5) | Run r28 (release 1.2) | Source |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | FAIL, 27 passed; failed: slack, parasitics | PASS, 29 passed | signoff |
+| Sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | signoff |
 | Sparse sweep, records only | at most 528 cycles | 523 | 523 | bench `test=workload` |
-| Live latency without contention | at most 7 cycles | 7, and 7 behind words other than fails (296 tags of `commands`) | 7 | bench |
+| Live latency without contention | at most 7 cycles | 7, and 7 for the 329 tags held to the bound in `commands` | 7 | bench |
 | Lane stall at two fails a cycle | 0 | 0 | 0 | bench `test=workload` |
 | Bench runs on the RTL and on the final netlist | all pass | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 | signoff bench, gatesim |
 | Mutants, all modules and control | 85% and 70% | 96.7%, 100% | 96.7%, 100% | signoff mutants |
 | Coverage, lines and branches | 90% | 99.8%, 99.4% | 99.8%, 99.3% | signoff coverage |
 | Equivalence, RTL to final netlist | proved | pass | pass | signoff equiv |
-| Setup, every mode and corner | 0 | -1.073 ns, slow, func and bist, 4 endpoints; shift and capture met | +0.234 ns | signoff slack |
-| Hold, every mode and corner | 0 | +0.081 ns | +0.029 ns | signoff slack |
+| Setup, every mode and corner | 0 | +0.071 ns | +0.234 ns | signoff slack |
+| Hold, every mode and corner | 0 | +0.058 ns | +0.029 ns | signoff slack |
 | Slew, capacitance, fanout | kit and memory limits | 0 pins over | 0 | signoff electrical |
-| Parasitics | every loaded net extracted | 1 spare tie net open | pass | signoff parasitics |
+| Parasitics | every loaded net extracted | pass | pass | signoff parasitics |
 | Routing, antennas, LVS, DRC | clean | clean | clean | signoff |
-| Die area, starting utilization | 6,340,000 um2, 52% | 6,173,641 um2, 52.39% | 6,173,641 um2, 52.04% | `make check-floorplan` |
-| Cells | about 30,000, ceiling 60,000 | 38,282 synthesized | 37,335 | plan, Size |
+| Die area, starting utilization | 6,340,000 um2, 52% | 6,173,641 um2, 52.42% | 6,173,641 um2, 52.04% | `make check-floorplan` |
+| Cells | about 30,000, ceiling 60,000 | 38,325 synthesized | 37,335 | plan, Size |
 | Shift chains | 16, within 2% | 495 to 496 registers, 0.20% | 483 to 484, 0.21% | `make check-chains` |
-| Stagger, neighbouring group edges | at least 2 ns at each corner | 2.496 ns fast (group 0 to 1) | 2.431 ns | `make stagger-routed` |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.694 ns, 0.557 ns | 2.684 ns, 0.586 ns | `make check-clock-tree` |
-| Hold buffers | under 10% of cell area | 2.06% | 1.86% | `make check-hold-area` |
-| Static drop at 1.25 times the power, worst rail | 2% | records-only sweep 15.31 mV (1.42%), shift 11.51 mV (1.07%), sweep with unload 10.00 mV (0.93%) | 15.00 mV (1.39%) | `make check-ir` |
+| Stagger, neighbouring group edges | at least 2 ns at each corner | 2.468 ns fast (group 0 to 1) | 2.431 ns | `make stagger-routed` |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 2.765 ns, 0.558 ns | 2.684 ns, 0.586 ns | `make check-clock-tree` |
+| Hold buffers | under 10% of cell area | 1.74% | 1.86% | `make check-hold-area` |
+| Static drop at 1.25 times the power, worst rail | 2% | records-only sweep 15.31 mV (1.42%), sweep with unload 10.01 mV (0.93%), shift 7.41 mV (0.69%) | 15.00 mV (1.39%) | `make check-ir` |
 | `scan_enable` window, shift simulation, four-state reset | met, pass | met, pass at both corners, pass | same | `make check-scan-enable`, `make shift-sim`, `make xcheck-final` |
 
 ## Status
@@ -163,32 +138,29 @@ Closed:
 - The scan modes time the 134 functional inputs against the group edges
   (1 ns outside the block, as the functional outputs), with no constant on
   them.
-- Release 1.4's layout from committed files (run r31): routing, antennas,
-  LVS, DRC, equivalence, the bench on the final netlist, electrical, clocks,
-  IR and every check of the project's own that `make signoff` runs.
+- Release 1.4's layout from committed files (run r31) passed every check
+  but setup (-1.073 ns) and one open spare tie net.
+- Release 1.5's RTL: a fail, and lane 0's word other than a fail, no longer
+  wait for a same-age word other than a fail in the other lane's second
+  entry. The finding run `same_age_words` in `make bench-findings` and the
+  same cases at the end of the sign-off run `commands` failed on the RTL
+  before the mend (8 cycles against 7) and pass on it. The sweep's run-end
+  counts are built from full adders, proved equal to the adds they replace.
+- Release 1.5's layout from committed files (run r33): SIGNOFF PASS, setup
+  +0.071 ns and hold +0.058 ns, and every check of the project's own that
+  `make signoff` runs. The repair rounds take chained repeaters out of
+  failing setup paths and add no buffer in setup repair after round 1, and a
+  round with no repair follows the last one when nets are left open.
 
-Open (releases 1.1 and 1.2 are signed off; `signoff/pending` lists release
-1.4's misses with their figures):
+Open:
 
-- Release 1.4 setup: -1.073 ns at the slow corner in func and bist on
-  four `sweep_ctrl` paths from the step head words to `vec_pair[7:9]` (run
-  r31). The paths run through about 28 cells, most of them `xnor2_1` and
-  `xor2_1`, which the kit has in one size only, and the capturing clock
-  arrives 0.32 ns early. Trial t1's stage (commit de640a8, main's) gave
-  -0.249 ns on two endpoints, the best of three attempts at the repair
-  rounds, and no closing run of it has been made. What is left needs the
-  step logic or the clock skew on these flops changed.
-- Run r31 left one spare tie net (`spare_sweep_ctrl_11_tielo0_net`) open
-  in its last repair round, so its parasitics check failed. The rounds split
-  open tie nets on the extraction of the round before, so an open net of the
-  last round stays. Trial t1's rounds left none, and its parasitics check
-  passed, so `signoff/pending` has no row for it.
-- `runs/signoff.csv` holds run r31's figures, so a sign-off of main's
-  current stage fails its record check on setup until it is recorded again.
-- The repair legalization still moves buffers far in full rows (run r31:
-  263.3 um in round 1, up to 75 um in the later rounds on the sweep_ctrl
-  paths).
-
+- The repair legalization still moves buffers far in full rows (run r33:
+  211.3 um in round 1).
+- The RTL four-state reset check compiles a copy of `sweep_ctrl` with the
+  full-adder loops unrolled, because Icarus rejects a select of a
+  loop-indexed element of a packed array as an assignment target. The copy
+  was proved equal to the source once (yosys equivalence, 10,294 cells),
+  and no check proves it on every run.
 - One surviving mutant (bulk_tx `bist_mode`) cannot be seen at a port under
   legal stimulus (plan, Verification) and has no test; the mutants check
   passes with it (96.7%).
@@ -282,11 +254,14 @@ threads. The models agree with the block within 0.043 ns (clock to output of
 On run r28's database (release 1.2, `make views` in run r28's clone after
 its `make signoff`) every view built and read back, 24 steps in about 7 min;
 the models agree with the block within 0.048 ns (clock to output of
-`live_valid` at the slow corner).
+`live_valid` at the slow corner). On run r33's database (release 1.5, `make
+views ROUTED_STAGE=` in run r33's clone after its `make signoff`) every view
+built and read back, 24 steps in about 9 min; the models agree with the
+block within 0.046 ns (clock to output of `rec_valid` at the slow corner).
 
 Other targets: `make place` (through detailed placement), `make model`,
 `make cases` (regenerates `tests/cases`), `make signoff` (the whole run,
 2 h 20 min to 2 h 55 min at eight threads from an empty build in runs r20
-to r22, 3 h 48 min for release 1.2's layout in run r28, and for release 1.4
-73 min through detailed routing, about 85 min of repair rounds and 25 min
-of sign-off and checks in runs r30 and r31).
+to r22, 3 h 48 min for release 1.2's layout in run r28, and for release 1.5
+2 h 47 min through the flow, 61 min of it detailed routing and 68 min two
+repair rounds, then 59 min of sign-off and checks in run r33).
